@@ -11,36 +11,36 @@ everything that can be seen at the ports and through the register ring.
 Ports
 -----
 
-====================  =====  ==========  ===================================================
-Port                  Dir    Clock       Meaning
-====================  =====  ==========  ===================================================
-``clk``               in                 core clock, 889 ps
-``rst_n``             in     async       core reset, active low
-``ring_clk``          in                 register ring clock, 4 ns, asynchronous to ``clk``
-``ring_rst_n``        in     async       ring reset, active low
-``scan_en``           in     any         scan shift enable, 0 in functional mode
-``scan_in[11:0]``     in     any         scan chain inputs
-``scan_out[11:0]``    out    any         scan chain outputs
-``req_valid``         in     ``clk``     a request is on ``req_data``
-``req_ready``         out    ``clk``     the slice takes a request this cycle
-``req_data[31:0]``    in     ``clk``     request, format below
-``wr_valid``          in     ``clk``     a write-data beat is on ``wr_data``
-``wr_ready``          out    ``clk``     the slice takes a beat this cycle
-``wr_data[255:0]``    in     ``clk``     write-data beat
-``rd_valid``          out    ``clk``     a read-data beat is on ``rd_data``
-``rd_ready``          in     ``clk``     the mesh stop takes the beat this cycle
-``rd_data[255:0]``    out    ``clk``     read-data beat
-``rd_status[1:0]``    out    ``clk``     outcome, same on both beats of a line
-``rd_tag[7:0]``       out    ``clk``     tag of the request, same on both beats
-``ring_in_valid``     in     ``ring_clk``  frame from the previous slice
-``ring_in_ready``     out    ``ring_clk``  the slice takes the frame this cycle
-``ring_in_data[31:0]`` in    ``ring_clk``  frame
-``ring_out_valid``    out    ``ring_clk``  frame to the next slice
-``ring_out_ready``    in     ``ring_clk``  the next slice takes the frame this cycle
-``ring_out_data[31:0]`` out  ``ring_clk``  frame
-``mesh_in[287:0]``    in     ``clk``     mesh data lane, west
-``mesh_out[287:0]``   out    ``clk``     mesh data lane, east
-====================  =====  ==========  ===================================================
+=======================  ===  ============  ==================================================
+Port                     Dir  Clock         Meaning
+=======================  ===  ============  ==================================================
+``clk``                  in                 core clock, 889 ps
+``rst_n``                in   async         core reset, active low
+``ring_clk``             in                 register ring clock, 4 ns, asynchronous to ``clk``
+``ring_rst_n``           in   async         ring reset, active low
+``scan_en``              in   any           scan shift enable, 0 in functional mode
+``scan_in[11:0]``        in   any           scan chain inputs
+``scan_out[11:0]``       out  any           scan chain outputs
+``req_valid``            in   ``clk``       a request is on ``req_data``
+``req_ready``            out  ``clk``       the slice takes a request this cycle
+``req_data[31:0]``       in   ``clk``       request, format below
+``wr_valid``             in   ``clk``       a write-data beat is on ``wr_data``
+``wr_ready``             out  ``clk``       the slice takes a beat this cycle
+``wr_data[255:0]``       in   ``clk``       write-data beat
+``rd_valid``             out  ``clk``       a read-data beat is on ``rd_data``
+``rd_ready``             in   ``clk``       the mesh stop takes the beat this cycle
+``rd_data[255:0]``       out  ``clk``       read-data beat
+``rd_status[1:0]``       out  ``clk``       outcome, same on both beats of a line
+``rd_tag[7:0]``          out  ``clk``       tag of the request, same on both beats
+``ring_in_valid``        in   ``ring_clk``  frame from the previous slice
+``ring_in_ready``        out  ``ring_clk``  the slice takes the frame this cycle
+``ring_in_data[31:0]``   in   ``ring_clk``  frame
+``ring_out_valid``       out  ``ring_clk``  frame to the next slice
+``ring_out_ready``       in   ``ring_clk``  the next slice takes the frame this cycle
+``ring_out_data[31:0]``  out  ``ring_clk``  frame
+``mesh_in[287:0]``       in   ``clk``       mesh data lane, west
+``mesh_out[287:0]``      out  ``clk``       mesh data lane, east
+=======================  ===  ============  ==================================================
 
 Every valid and ready pair follows the usual rule. A transfer takes place in a
 cycle in which both are high, at the rising edge of the port's clock that ends
@@ -117,8 +117,8 @@ A READ or EVICT accepted in cycle 0 gives beat 0 with ``rd_valid`` in cycle 6
 and beat 1 in cycle 7, the same for every bank, when nothing holds it in
 dispatch and ``rd_ready`` has been high. Dispatch holds a request when:
 
-* it goes to the same bank and line as a WRITE, FILL or EVICT accepted less
-  than three cycles before it
+* it goes to the same bank and line as a WRITE, FILL or EVICT issued less
+  than three cycles before it would issue
 * it would use an SRAM of its bank and set in the same cycle as an older
   request (a WRITE or FILL uses the set twice, two cycles apart)
 * it is a WRITE, FILL or EVICT less than two cycles after another one
@@ -130,15 +130,16 @@ dispatch and ``rd_ready`` has been high. Dispatch holds a request when:
 * its bank is rebuilding or replaying
 * an older request is held
 
-A held request holds every request behind it. The request port takes up to two
-requests ahead of the one being issued, so ``req_ready`` falls a cycle after a
-hold begins.
+A held request holds every request behind it. The request queue holds two
+requests, the one waiting to issue and one behind it, so ``req_ready`` falls a
+cycle after a hold begins.
 
 Throughput
 ----------
 
 The slice takes one line in and gives one line out every two cycles when
-WRITE and READ alternate, consecutive requests go to different banks, both
+WRITE and READ alternate, consecutive requests go to different banks, each
+WRITE goes to another bank or set than the WRITE before it, both
 beats of every WRITE are accepted before the cycle in which its request is
 accepted, and ``rd_ready`` stays high. Every READ then has the latency of six
 cycles.

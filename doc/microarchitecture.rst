@@ -40,6 +40,7 @@ Code   Name          Use
 2      FILL          request port and bank command
 3      EVICT         request port and bank command
 4      REBUILD_SEND  bank command only: the store slot granted to a rebuild
+                     (reserved on the request port)
 5-7    reserved      dropped at the request register, counted as BADOP
 =====  ============  =====================================================
 
@@ -190,6 +191,10 @@ uncorrectable. REBUILD_SEND is not in the in-flight list and gives no
 
 Write buffer
 ------------
+
+A bank takes every write beat addressed to it, whether it is held or not,
+because the beats of WRITEs issued just before a squash still arrive and their
+replays will find them in the buffer.
 
 The write buffer holds ``WB_BEATS`` beats (6), that is three lines, in a ring.
 Beats are written in arrival order and the gate consumes whole lines in issue

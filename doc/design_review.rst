@@ -1,0 +1,204 @@
+Design review
+=============
+
+The design was reviewed from the requirements and its first specification by
+working concrete cases through it. Rows DR-1 to DR-14 are the faults of that
+first version, and rows DR-15 to DR-20 were found on a second reading. Each
+fix is part of the Interface and Microarchitecture chapters. The last column
+names the testbench run, the Murphi model or the flow run that must show the
+case handled, and "open" where nothing covers it yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 37 35 15
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - high
+     - A WRITE whose beat 1 is accepted two cycles after the request. Issued
+       at once, it writes half a line at the gate with fresh parity and a
+       delta that matches the wrong line, so no check can find it. Waiting for
+       the beats at the bank instead gives four cycles per line.
+     - Beats enter an unsteered eight-beat FIFO at the south port and may lead
+       their request. A WRITE or FILL issues only when both of its beats are
+       in the FIFO (see DR-20), so full rate needs the data no later than the
+       request.
+     - ``test=random``, ``test=workload``
+   * - DR-2
+     - high
+     - A READ of line L one cycle after a WRITE of L returns the old data. An
+       EVICT of L and a WRITE of L two cycles later read a stale dirty bit,
+       and the store word ends at X^A^B instead of X^B. Two WRITEs of L read
+       the old row.
+     - Same-line hold. A request to the ``{bank, line}`` of a WRITE, FILL or
+       EVICT issues at least three cycles after it, so it reads the array and
+       the dirty bit after the older one's gate.
+     - ``test=collide``, ``pipeline``
+   * - DR-3
+     - high
+     - Two WRITEs of dirty lines two cycles apart in one bank and set. The
+       first one's array write and the second one's old-copy read fall on the
+       same edge of a single-port SRAM.
+     - Dispatch reserves SRAM edges per bank and set. A WRITE or FILL takes
+       the old read and the write two cycles later, a READ or EVICT one edge.
+     - ``test=collide``
+   * - DR-4
+     - medium
+     - A clean WRITE two cycles after a dirty WRITE has no old read, so its
+       delta leaves early and both deltas reach the store in one cycle. An
+       EVICT of a dirty line after a WRITE is admitted, because dispatch cannot
+       see the dirty bit.
+     - Every WRITE, FILL and EVICT reads the old copy and commits at the gate,
+       four cycles after issue. Each takes a store slot, and slots are at
+       least two cycles apart over all banks.
+     - ``test=collide``, ``pipeline``
+   * - DR-5
+     - medium
+     - READs to two banks one cycle apart need the return mux in the same
+       cycle, and a beat is lost. A dirty WRITE's old read reloads the bank
+       read register while a READ's beat 1 waits in it.
+     - READ and EVICT issue at least two cycles apart over all banks. The
+       delta register takes the old copy from the set mux, not from the read
+       register.
+     - ``test=collide``
+   * - DR-6
+     - high
+     - A dirty line fails parity at the gate while a younger WRITE to another
+       line of its group is in the bank. The rebuild reads that line's old
+       value while the store already holds the new one, and writes back a
+       wrong line with status OK.
+     - The bank squashes every younger request at a gate failure. The rebuild
+       reads the group only after that, and its REBUILD_SEND takes a store
+       slot after the deltas of every older request.
+     - ``pipeline``, ``test=rebuild``
+   * - DR-7
+     - high
+     - With the dirty bit written at the command stage, an EVICT whose old
+       copy fails parity clears the bit while its delta is blocked, and the
+       line stays in the store word for good. Written after the gate but read
+       earlier, the bit gives the stale read of DR-2.
+     - The dirty bit is written at the gate under the same parity condition
+       as the array and the delta. It is read one stage earlier, which the
+       same-line hold makes safe.
+     - ``pipeline``, ``test=rebuild``
+   * - DR-8
+     - high
+     - Two dirty lines of one group fail parity. The rebuild of the first
+       finds the second and fails, and the replayed request fails again
+       without end. The bank stays held, ``req_ready`` falls for the whole
+       slice, and the store word keeps both lost values.
+     - The group is uncorrectable. The store word is set to the XOR of the
+       lines that passed, and the failed lines become clean and poisoned. A
+       READ or EVICT of a poisoned line returns FATAL, and a WRITE or FILL of
+       it is handled as for a clean line and clears the poison. The held
+       requests replay once.
+     - ``messages``, ``pipeline``, ``test=rebuild``
+   * - DR-9
+     - medium
+     - A READ that returns RETRY and is also replayed by dispatch gives one
+       tag two responses, and a reused tag takes the wrong data.
+     - A READ or EVICT gets exactly one response. A squashed one gives none at
+       its gate and answers once after its replay. RETRY is not returned
+       (DR-15).
+     - ``messages``, ``test=rebuild``
+   * - DR-10
+     - medium
+     - A ring without ready. In a core reset, a counter read waits for an
+       acknowledge that never comes and stalls the ring of 64 slices. A slice
+       that leaves ring reset a cycle after its neighbour drops a frame.
+       Ready falls only two cycles after ``rst_n``.
+     - Valid and ready ring ports, with ready low in ring reset. Counters and
+       log are copied to ring-domain shadows, so a read never waits for the
+       core. STATUS reports the core in reset. The two-cycle window in which
+       an accepted transfer is discarded is specified.
+     - ``test=ring``, ``test=ring_reset``, ``test=core_reset``
+   * - DR-11
+     - high
+     - The 288-bit mesh lane in one 10 um channel needs 288 of its 364
+       horizontal tracks (M4 208, M6 156), more than the 273 left after 25%
+       derating. Its ports also crowd a 4 um gap at the die edge.
+     - The lane is split over three channels (north edge, centre, south edge),
+       96 bits each on M4 and M6, with no repeaters in the channels. The banks
+       stand 10 um from the north and south edges.
+     - ``llc_data`` global route, bus table
+   * - DR-12
+     - high
+     - With the store pair at the spine centre, 66.5 of 76 um are blocked on
+       M1 to M4 where every bank bus enters the spine. Mesh stations, store
+       XORs and SRAM hold buffers then need 97% of the 445 um2 left.
+     - The store pair sits at the north end of the spine, beside the north
+       banks' SRAM rows and above their logic strips. No macro lies between
+       it and the south edge.
+     - floorplan check in CI, ``llc_data`` placement
+   * - DR-13
+     - high
+     - Each bank's read and write buses running down the spine to the south
+       end give about 2,110 vertical nets at one cut, against 2,078 usable M5
+       and M7 tracks.
+     - Return mux, write fan-out and delta merge sit at the spine centre. One
+       read bus and one write bus run south, and one delta bus north, about
+       530 nets at the cut.
+     - ``llc_data`` global route, bus table
+   * - DR-14
+     - medium
+     - The read path had seven register stages, so the first beat came seven
+       cycles after the request, with no spare cycle for a bus station.
+     - The return mux feeds the output register directly. Six stages give a
+       latency of six, with one spare station before the limit of seven.
+     - ``test=collide``, flat timing of both levels
+   * - DR-15
+     - high
+     - A squashed EVICT of a dirty line returns RETRY, and the FILL of the same
+       line behind it is replayed first. The rebuilt dirty line is then
+       overwritten clean and lost. A squashed READ likewise returns, when sent
+       again, the data of a WRITE that followed it.
+     - Squashed READ and EVICT are replayed as well, in issue order with the
+       WRITE and FILL, and each gets its one response after the replay. RETRY
+       is never returned.
+     - ``pipeline``, ``messages``, ``test=rebuild``
+   * - DR-16
+     - high
+     - The rebuild's XOR had no store slot, so it could meet another bank's
+       delta on the delta bus and one of the two was lost.
+     - The bank asks for a store slot with ``rb_request``. Dispatch issues
+       REBUILD_SEND under the store-slot rule and reserves the write fan-out
+       cycles of the corrected line, which goes past the write buffer into the
+       delta register.
+     - ``messages``, ``test=rebuild``
+   * - DR-17
+     - high
+     - A WRITE or FILL over a clean line whose old copy failed parity was
+       dropped. The SRAMs power up with random contents, so nearly every first
+       write of a line was lost.
+     - A parity error in the old copy blocks a WRITE or FILL only on a dirty
+       line. REFETCH applies to READ and EVICT.
+     - ``test=errors``, gate-level runs from random and all-ones SRAMs
+   * - DR-18
+     - medium
+     - With parity-bit flips alone the data of a failing dirty line is right,
+       so a delta that leaks past the gate leaves the store word right too.
+       No test could show that the XOR update is blocked.
+     - The INJECT register can also flip a chosen data bit at the array write
+       port, after parity generation and after the delta is formed.
+     - ``test=errors``, ``test=rebuild``
+   * - DR-19
+     - medium
+     - A core reset between the two beats of a WRITE. Beat 1 is taken after
+       the reset as beat 0 of the next WRITE, and every later line is shifted
+       by half a line.
+     - When ``rst_n`` is asserted, the tag pipeline and the mesh stop drop
+       every request and beat not yet transferred, and the slice drops what it
+       holds. The first beat after the reset is beat 0 of a new request.
+     - ``test=core_reset``
+   * - DR-20
+     - medium
+     - A READ behind a WRITE took eight cycles, because the WRITE waited for
+       its beats to reach the bank before it issued.
+     - A WRITE issues once both beats are in the south FIFO. The beats pass
+       the write fan-out register in the two cycles after issue and reach the
+       bank's write buffer before its gate.
+     - ``test=collide``, ``test=workload``

@@ -1,0 +1,156 @@
+Integration
+===========
+
+``llc_data`` is delivered as a hard block, with its four ``llc_bank``
+partitions and the store SRAMs merged in, to be placed once per slice. It is
+built in ASAP7 for a core clock of 1.125 GHz. No view has been built yet, and
+every item below marked planned follows the Specification chapter and will be
+confirmed by the first routed database.
+
+Views
+-----
+
+Every view is to be built by make from a clean checkout.
+
+========  ========================================================  ========
+View      Content                                                   Status
+========  ========================================================  ========
+GDS       ``llc_data`` with the banks, kit cells and SRAMs merged   planned
+LEF       outline, signal pins, supply pins on M9, obstructions      planned
+Liberty   timing model of ``llc_data``, one file per corner (SS,    planned
+          TT, FF)
+netlist   Verilog of ``llc_data`` and ``llc_bank`` after routing     planned
+SPEF      parasitics at maximum and minimum RC                      planned
+SDC       constraints for modes ``func`` and ``shift``              planned
+========  ========================================================  ========
+
+The block uses every layer from M1 to M9, so nothing at the chip level may be
+routed over it. The Liberty views rest on the SRAMs' typical-only timing
+views, derated by 10%, so their figures for paths through an SRAM are
+estimates.
+
+Outline and pins
+----------------
+
+The outline is 552 x 282 um, with the origin at the south-west corner. The
+ports and their meaning are given in the Interface chapter.
+
+=====  ==========================================  ===========================  ========
+Edge   Ports                                       Place and layers             Status
+=====  ==========================================  ===========================  ========
+north  ``req_*``, ``ring_*``, ``clk``,             x = 238 to 314 um (the       planned
+       ``ring_clk``, ``rst_n``, ``ring_rst_n``,    spine), M5 and M7
+       ``scan_*``
+south  ``wr_*``, ``rd_*``                          x = 238 to 314 um, M5 and    planned
+                                                   M7
+west   ``mesh_in[287:192]``                        y = 272 to 282 um, M4, M6    planned
+west   ``mesh_in[191:96]``                         y = 136 to 146 um, M4, M6    planned
+west   ``mesh_in[95:0]``                           y = 0 to 10 um, M4, M6       planned
+east   ``mesh_out``                                the same heights and bits    planned
+                                                   as ``mesh_in``
+=====  ==========================================  ===========================  ========
+
+The south edge carries about 530 pins within the spine's 76 um, where M5 and
+M7 offer 2,770 tracks. The mesh lane's 96 bits in each channel have 364 M4
+and M6 tracks.
+
+Port budgets
+------------
+
+Budgets are in the ``func`` mode, timed from ``clk`` or ``ring_clk`` at the
+block's clock pin. The minimum delay of every input and output is zero. Each
+port has a BUFx4 driver and a 4 fF load.
+
+=================  ============  ===========  ============
+Ports              Clock         Input delay  Output delay
+=================  ============  ===========  ============
+``req_*``          ``clk``       355 ps       355 ps
+``wr_*``           ``clk``       400 ps       400 ps
+``rd_*``           ``clk``       400 ps       400 ps
+``mesh_*``         ``clk``       480 ps       480 ps
+``ring_in_*``,     ``ring_clk``  1.6 ns       1.6 ns
+``ring_out_*``
+=================  ============  ===========  ============
+
+Between two slices joined ring port to ring port, the 1.6 ns budgets on both
+sides leave 0.8 ns of the 4 ns ``ring_clk`` period for the wire between them.
+
+Clocks
+------
+
+==============  ========  ================  ==========================================
+Clock           Period    Shift mode        Entry and loads
+==============  ========  ================  ==========================================
+``clk``         889 ps    10 ns             north edge of the spine, trunk down the
+                                            spine to the four bank clock pins at the
+                                            die centre, and every top register
+``ring_clk``    4 ns      10 ns             north edge of the spine, ring logic at the
+                                            north end only
+==============  ========  ================  ==========================================
+
+``ring_clk`` is asynchronous to ``clk``. Both clocks must run while their
+resets are asserted, because the resets act synchronously inside the block.
+The Liberty view gives the insertion delay from each clock pin, which is
+about the bank registers' insertion delay, since the top is balanced to it.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the port. Each passes a
+two-flop synchronizer on its own clock and then acts synchronously. Each must
+be held low for at least four cycles of its own clock, as given in the
+Interface chapter (section Resets), which also gives what a reset of one
+domain alone does.
+
+==============  ============  ====================================================
+Reset           Clock         After release
+==============  ============  ====================================================
+``rst_n``       ``clk``       ``req_ready`` and ``wr_ready`` rise after two to three
+                              cycles of synchronizer and 64 cycles of store clear
+``ring_rst_n``  ``ring_clk``  ``ring_in_ready`` rises after two to three cycles
+==============  ============  ====================================================
+
+When ``rst_n`` is asserted, the tag pipeline and the mesh stop must drop
+every request and write beat not yet transferred. The mesh lane is not reset
+and keeps passing data through both resets.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, brought out as vertical M9
+straps (planned). The straps lie under the flip-chip bumps, whose pads are
+16 um wide and placed 50 um apart for each rail, about 60 bumps per rail over
+the die. The block's static drop is budgeted at 3% per rail from the bumps to
+the cells (2.2% in the top's grid and 0.8% in a bank's), so any drop in the
+bumps and the package comes on top. The grid layers of each level are given in
+the Specification chapter (section Power).
+
+Scan
+----
+
+With ``scan_en`` high, every flop of the block shifts on its own clock at
+10 ns. Chain lengths are estimates until scan is stitched.
+
+=========  ==============  ===============================================  ============
+Chain      Clock           Contents                                         Flops
+=========  ==============  ===============================================  ============
+0 to 7     ``clk``         chain i of ``u_bank0`` to ``u_bank3``, in turn   about 2,000
+8 to 10    ``clk``         the rest of the core domain                      about 2,100
+11         ``ring_clk``    the ring domain                                  a few hundred
+=========  ==============  ===============================================  ============
+
+``scan_in`` and ``scan_out`` carry no meaning in functional mode, where
+``scan_en`` must be held low.
+
+Register ring
+-------------
+
+The slice is one stop of the register ring that joins the 64 slices.
+``ring_in_*`` comes from the previous slice and ``ring_out_*`` goes to the
+next one. Frames are addressed by hop count, so the slice needs no number
+strap. A slice executes the request frames that arrive with a hop count of
+zero, so the slice at position k, counted from 0 after the ring's master,
+executes the frames sent with hop count k. Each slice holds a frame for at least two
+``ring_clk`` cycles, so a frame crosses the 64 slices in no less than 128
+cycles. The frame format and the registers are given in the Interface
+chapter (section Register ring).

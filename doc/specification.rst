@@ -1,0 +1,406 @@
+Specification
+=============
+
+``llc_data`` is the data array of one slice of the last-level cache. It stores
+128 KB in four banks and protects every dirty line with a per-group XOR held
+in a central store, so that a parity error in a dirty line is corrected
+without loss. The processor carries 64 slices, 8 MB in all. The block is
+built in ASAP7 for a core clock of 1.125 GHz (889 ps), with about 104,000
+placed cells and 42 SRAMs.
+
+The ports, the request and response formats and the register ring are given
+in the Interface chapter, and cycle timing, dispatch rules and the bank's ports
+in the Microarchitecture chapter.
+
+Function
+--------
+
+The slice has four banks, one partition design (``llc_bank``) placed four
+times as ``u_bank0`` to ``u_bank3``. A bank holds 512 lines of 64 bytes in two
+sets. ``line[8]`` selects the set and ``line[7:0]`` the SRAM row. Each set has
+four 256x128 data SRAMs, each holding 128 bits of the line, and one 256x32
+parity SRAM with an even-parity bit for every 16 data bits. A bank also holds
+a 512-bit dirty vector, a 512-bit poison vector, a write buffer of
+``WB_BEATS`` beats (6, accepted from 4 to 7 after trial synthesis), the delta
+register and the parity check.
+
+A group is the 32 lines of a bank that share ``line[8:5]``, so a bank has 16
+groups and the slice 64. The store holds one 512-bit word per group, addressed
+by ``{bank, group}`` and split over two 64x256 SRAMs (low and high halves).
+Each word equals the XOR of the dirty, unpoisoned lines of its group, and is
+zero after a core reset. A change in a line's dirty contents sends a delta to
+the store, which reads and rewrites one word every two cycles.
+
+==========  =========================  ==============================
+Operation   Line clean before          Line dirty before
+==========  =========================  ==============================
+READ        data out                   data out, stays dirty
+WRITE       written, delta = new       written, delta = old ^ new
+FILL        written                    written, delta = old
+EVICT       data out                   data out, delta = old
+==========  =========================  ==============================
+
+WRITE leaves the line dirty, and FILL and EVICT leave it clean. Every WRITE, FILL
+and EVICT reads the old copy of its line, clean or dirty, and commits at the
+gate, a fixed stage of the bank pipeline. At the gate the bank checks the old
+copy's parity and writes the array, the dirty bit and the delta together. The
+three are blocked by that bank's own parity result, so a corrupt dirty line
+reaches neither the array nor the store. An aggregated error signal would not
+be enough here. Understanding Soft Errors in Uncore Components (section 6.2,
+QRR Replay Recovery Operation) reports that in the L2 cache controller of a
+shipping processor the aggregated parity signal arrived too late to stop a
+write to the data array, and that individual error signals had to be routed to
+disable those writes. In this slice the write at risk is the XOR update.
+
+A parity error in a dirty line squashes the request and every younger request
+in that bank's pipeline. The bank then rebuilds the line from the store word
+and the group's other dirty lines, and dispatch replays the squashed requests
+in issue order, so that each one is answered once and as if no error had
+happened. This follows the replay in arrival order of the same reference
+(sections 6.1, QRR Normal Operation, and 6.3, QRR Correctness), kept here per
+bank. A second failing line in the group makes it uncorrectable, and the
+failed lines become clean and poisoned. An error in a clean line needs no
+rebuild, because the line can be fetched again. The outcomes seen at the
+ports are given in the Interface chapter (section Errors, rebuild and replay)
+and the gate decisions in the Microarchitecture chapter (section Bank
+pipeline).
+
+The slice takes one line in and gives one line out every two cycles when WRITE
+and READ alternate and the line read stays dirty. Every WRITE then sends one
+delta, and the store takes one delta every two cycles, so this traffic keeps
+the store fully busy. The requests must also spread over the banks. A WRITE
+that follows the previous WRITE two cycles later must go to another bank or set,
+because the earlier one's array write and the later one's old-copy read would
+fall on the same edge of a single-port SRAM. Full rate also needs both write
+beats of a line to arrive no later than its request.
+
+The cell count is planned at 22,000 cells per bank and 16,000 in the top's own
+logic, 104,000 in all.
+
+Floorplan
+---------
+
+Die and banks
+~~~~~~~~~~~~~
+
+The die is 552 x 282 um, about twice as wide as tall. The banks sit in the
+four quadrants. A vertical spine between the west and east banks holds all
+the top's logic and runs from the north edge to the south edge. Three
+horizontal channels, one along the north edge, one between the north and south
+banks and one along the south edge, carry the mesh lane.
+
+==========  =============================================================
+Dimension   Derivation
+==========  =============================================================
+height      3 channels x 10 um + 2 banks x 126 um = 282 um
+width       2 banks x 232 um + spine 76 um + 2 edge margins x 6 um = 552 um
+==========  =============================================================
+
+The SRAM sizes come from the kit's LEF abstracts.
+
+=================  ==============  ======  =======  ==================
+Macro              Size (um)       Per     Total    Area (um2)
+                                   bank
+=================  ==============  ======  =======  ==================
+fakeram_256x128    16.72 x 84.0    8       32       1,404.5 each
+fakeram7_256x32    8.36 x 42.0     2       8        351.1 each
+fakeram7_64x256    33.25 x 46.8    0       2        1,556.1 each
+=================  ==============  ======  =======  ==================
+
+The ten SRAMs of a bank form one row along its outer edge, as five facing pairs
+that share a pin channel. Set 0 and set 1 of a data column make a pair, and
+the parity pair sits in the middle of the row. Every macro has its pins on M4
+along one of its long edges and blocks M1 to M4, so the two macros of a pair are mirrored
+to face each other across the channel. A logic strip about 40 um tall runs
+along the inner edge, toward the centre channel. Each pair's set mux and parity
+check sit at the channel's mouth on the strip. The command register, the edge
+registers and the clock pin sit at the corner nearest the die centre.
+
+The bank outline is 232 x 126 um.
+
+==========  ================================================================
+Dimension   Derivation
+==========  ================================================================
+height      84.0 um of data SRAM + about 40 um of logic strip + 2 um of halo
+width       8 x 16.72 + 2 x 8.36 = 150.5 um of macro + 5 pin channels of
+            about 16 um
+==========  ================================================================
+
+A data pair's channel carries about 400 vertical nets (128 write-data nets
+shared by the two sets, 256 read nets to the set mux, and the address and
+controls of both macros). A 16 um channel holds 444 M3 and 333 M5 tracks,
+about 580 after 25% derating.
+
+The outline is 29,232 um2, of which the macros take 11,938 um2 (41%). About
+4,000 scan flops at 0.36 um2 (SDFHx1 is 1.35 x 0.27 um) and 18,000 other cells
+at about 0.10 um2 add about 3,300 um2. Cells and macros together then fill 52%
+of the outline, the starting utilisation. The average cell area is an
+estimate until trial synthesis.
+
+The banks are placed with their bus corners at the die centre.
+
+========  ========  ===========  =============================
+Instance  Quadrant  Orientation  Bus corner (of the bank)
+========  ========  ===========  =============================
+u_bank0   NW        R0           south-east
+u_bank1   NE        MY           south-west
+u_bank2   SW        MX           north-east
+u_bank3   SE        R180         north-west
+========  ========  ===========  =============================
+
+The mirrored placement makes every bank's path to the spine centre the same
+length, so one set of bank budgets holds in all four placements.
+
+Spine
+~~~~~
+
+The spine is 76 um wide, from x = 238 to 314 um. Its width is set by the store
+pair: 2 x 33.25 = 66.5 um of macro and a pin channel of about 9.5 um between
+the two facing macros. The spine is the top's placement region and not a
+channel. The gaps that are channels (the three horizontal channels and the
+edge margins) are all under 12 um.
+
+North to south, the spine contains the following. Heights are approximate.
+
+================  ===================================================================
+y (um)            Contents
+================  ===================================================================
+272 to 282        north mesh stations, request and ring port registers at the north edge
+about 235 to 272  request queue and dispatch, ring port and registers, shadow registers
+                  and synchronizers, error counters and log, injection control
+about 188 to 235  store SRAM pair, with the store's delta and return registers and
+                  XORs at the south mouth of its pin channel
+146 to 188        beside the north banks' logic strips, where their buses enter
+136 to 146        centre: delta merge, return mux, write fan-out register, centre
+                  mesh stations
+96 to 136         beside the south banks' logic strips, where their buses enter
+60 to 96          no macro, repeaters of the read and write buses
+10 to 60          write-data FIFO, return buffer and output register, near the south
+                  ports
+0 to 10           south mesh stations
+================  ===================================================================
+
+Only one 256-bit bus crosses each part of the spine in each direction. The
+delta bus runs north from the centre to the store, and the corrected line
+returns from the store to the write fan-out register. One read bus and one
+write bus join the centre and the south port registers.
+
+Mesh lane
+~~~~~~~~~
+
+The 288-bit mesh lane enters on the west edge and leaves on the east edge two
+cycles later. It is split over the three channels, 96 bits each, on M4 and
+M6, with no repeaters inside the channels. A 10 um channel holds 208 M4 and
+156 M6 tracks, 364 in all, or 273 after 25% derating, so 96 bits take 35%.
+
+Each channel has two stations in the spine where it crosses. Station 1 is on
+the west side of the spine centre line and station 2 on the east side. The
+path from the west port to station 1 and from station 2 to the east port is
+about 240 um of wire (6 um of margin and 232 um of bank).
+
+The budget for that wire is about 350 ps. A 480 ps port delay leaves
+889 - 480 = 409 ps inside the block. The 27 ps setup uncertainty and the
+station flop's setup or clock-to-output (30 to 50 ps) leave 330 to 350 ps. By
+the kit's layer RC, an unrepeated 240 um line has a distributed delay of about
+85 ps on M4 and 45 ps on M6 (estimate), which leaves room for the driver, the
+port load and the stations' clock insertion delay (see Clocking).
+
+Buses and tracks
+~~~~~~~~~~~~~~~~
+
+A bank has about 840 pins, most of them its three 256-bit buses (write data
+in, read data out, delta out). They sit on M4 and M6 on the bank's
+spine-facing edge beside the logic strip. 40 um of that edge holds 833 M4 and
+625 M6 tracks, 1,458 in all, so the pins take 58% of them. The buses turn into
+the spine on M4 and M6 and run north and south on M5 and M7, so they cross the
+mesh lane at right angles. The mesh lane crosses the spine at the channels' heights and the bank buses enter
+beside the logic strips, so they do not share horizontal tracks.
+
+A horizontal cut through the spine crosses 76 um of M5 (48 nm pitch, 1,583
+tracks) and M7 (64 nm pitch, 1,187 tracks), 2,770 tracks in all, or 2,078
+after 25% derating.
+
+===========================  ============================================  =======
+Cut                          Nets                                          Count
+===========================  ============================================  =======
+south of the centre          read bus (256 data, status, tag, valid) 267,  about
+                             write bus (256 data, valid) 257, resets and   530
+                             scan
+north of the centre          delta bus 259, corrected line 257, commands,  about
+                             bank status, error events and injection       620
+===========================  ============================================  =======
+
+The busier cut uses 30% of the usable tracks. The M7 power straps over the
+spine take their tracks from the remaining 70%.
+
+Long paths
+~~~~~~~~~~
+
+The longest bank path runs from the far pair's SRAM through the set mux and
+the 16-bit parity check to the read register at the bank's corner, about
+210 um away. The SRAM's access time is 218 ps in its typical-only timing view,
+taken as 240 ps with the 10% derating. Of the 862 ps left after the setup
+uncertainty, 622 ps remain for the mux, the four XOR levels, the wire and the
+register's setup. These figures are estimates, because the SRAM views are
+typical only.
+
+The store reads a word, XORs it with the delta and writes it on the next edge.
+After a 240 ps access and the 50 ps setup of the SRAM's data inputs (typical
+view), about 570 ps remain for the XOR and the wire in the store's pin channel
+(estimate).
+
+Clocking
+--------
+
+``clk`` enters on the north edge of the spine and runs a trunk down the spine.
+Each bank's clock pin is at its bus corner, so the four pins lie within a few
+tens of microns of the die centre. The top's tree treats each bank clock pin
+as a sink with the bank's insertion delay, taken from the bank's timing views,
+and balances its own registers to arrive with the bank registers. The store
+SRAMs and the top's registers are leaves of the same tree.
+
+``ring_clk`` (4 ns, asynchronous to ``clk``) enters on the north edge and
+clocks only the ring logic at the north end of the spine. Enables, the
+core-in-reset flag and both resets cross through two-flop synchronizers.
+Counters and the log are copied into ring-domain shadow registers by a request
+and acknowledge handshake. Each crossing path has a bounded delay with a
+written reason in the constraints.
+
+In scan shift (mode ``shift``) both clocks run at 10 ns and ``scan_en`` is
+high. The clock gates take ``scan_en`` as their test enable, so every flop
+shifts.
+
+Port budgets are timed from ``clk`` at the block's clock pin, so the insertion
+delay of a port register adds to an input budget and is taken from an output
+budget. The east mesh output is the tightest. Its 382 ps, less about 50 ps of
+clock-to-output and about 100 ps for the wire and its driver, leave about
+230 ps of insertion delay at station 2 (estimate). Every input has a minimum
+delay of zero, so at the fast corner each input bit needs hold delay equal to
+its register's insertion delay. That applies to the 544 bits of ``wr_data``
+and ``mesh_in`` and to the request port.
+
+Power
+-----
+
+=====  ==========================================  ============================
+Level  Grid                                        Connection
+=====  ==========================================  ============================
+bank   M1 and M2 rails along the cell rows, M5     M6 straps are the bank's
+       and M6 straps over the whole outline        supply pins
+top    M1 and M2 rails and M5 and M6 straps in     fed from the M7 straps
+       the spine, for its cells and the store
+       SRAMs
+top    M7 straps, vertical                         reach the banks' M6 straps
+                                                   and the spine's M6 straps
+top    M8 straps, horizontal, and M9 straps,       each rail's bumps 50 um
+       vertical                                    apart, 16 um pads
+=====  ==========================================  ============================
+
+The bumps are modelled as source points on the M9 straps under each pad. Each
+rail has about 60 bumps over the 552 x 282 um die (552 / 50 x 282 / 50).
+
+The static drop of 3% per rail is shared between the levels, because their
+drops add. The top carries the current of all four banks and the spine from
+the bumps down to the banks' M6 straps, while a bank only spreads its own
+current from those straps to its cells, so the top takes the larger share. At
+the typical corner's 0.7 V the shares are as follows.
+
+=====  ======  =======
+Level  Share   Drop
+=====  ======  =======
+bank   0.8%    5.6 mV
+top    2.2%    15.4 mV
+sum    3.0%    21.0 mV
+=====  ======  =======
+
+The SRAMs are taken at a fixed power, because their views give none.
+
+=================  ===========  =======  ===========
+Macro              Power each   Count    Total
+=================  ===========  =======  ===========
+fakeram_256x128    4.0 mW       32       128.0 mW
+fakeram7_256x32    1.5 mW       8        12.0 mW
+fakeram7_64x256    4.0 mW       2        8.0 mW
+=================  ===========  =======  ===========
+
+A bank's SRAMs take 35 mW and the slice's 148 mW. Cell power is taken from the
+workload run on the final netlist.
+
+Test
+----
+
+Every flop is a scan flop. ASAP7 scan flops have no asynchronous reset, so
+both resets act synchronously after their synchronizers. Chains stay within
+one clock domain. A bank has eight chains of about 500 flops. The top stitches
+chain i of the four banks into its own chain i (0 to 7), puts the rest of the
+core domain on chains 8 to 10, and the ring domain on chain 11. The top's own
+core flops (about 6,400, most of them in the write-data FIFO, the return
+buffer and the mesh stations) make chains 8 to 10 about as long as chains 0
+to 7, about 2,000 flops each (estimate).
+
+The write buffer lines and the delta registers sit behind integrated clock
+gates (ICGx2), with ``scan_en`` on the test enable.
+
+Cells are RVT and LVT, with SLVT only on paths that need it. SLVT is held to at
+most 25% of the cells at each level.
+
+Verification
+------------
+
+The reference model is written from the Interface chapter. It takes the
+accepted requests and write beats in order and gives the data, status and tag
+of every response.
+
+Two Murphi models check the store and rebuild protocol at the smallest size at
+which requests collide. ``messages`` models the messages between dispatch, a
+bank and the store (commands, deltas, ``squash``, ``rb_request``,
+``REBUILD_SEND``, the corrected line, ``rb_done``), and treats a message that
+a state does not expect as an error. ``pipeline`` models dispatch and the bank
+cycle by cycle, with the gate, the same-line hold, squash and replay, the
+store's two-cycle update and the poison vector. Both check data, order,
+exactly one response per request, and deadlock. ``make model`` runs them
+outside CI. What each leaves out is given in the Models chapter.
+
+The self-checking testbench drives ``llc_data`` from the Interface chapter and
+compares every response with the reference model. It injects errors through
+the register ring. The store cannot be seen at the ports, so it is checked
+through rebuilds, which return a dirty line's last data only if its group's
+store word is right. The runs are the following.
+
+===================  ==================================================================
+Run                  Drives and checks
+===================  ==================================================================
+``test=workload``    sustained WRITE and READ alternation over the banks, with data
+                     ahead of requests. Prints ``FIGURE cycles_per_line_in`` and
+                     ``FIGURE cycles_per_line_out`` (limit 2.0 each) and gives the
+                     activity for power
+``test=random``      random requests, beats before, with and after their requests,
+                     and ``rd_ready`` stalls
+``test=collide``     requests that meet on one line, group, bank and set, store slot
+                     and return path, with the outcomes and latencies of the
+                     Interface chapter
+``test=errors``      injected parity and data flips on clean lines, REFETCH,
+                     counters, log and the INJECT register
+``test=rebuild``     errors on dirty lines with requests behind them, rebuild,
+                     replay, uncorrectable groups, poison and FATAL
+``test=core_reset``  core reset alone in mid-traffic, including between two write
+                     beats, and a request and beat in the first cycle of
+                     ``req_ready``
+``test=ring_reset``  ring reset alone with a frame in the slice, core traffic going
+                     on, and a frame in the first cycle of ``ring_in_ready``
+``test=ring``        frame forwarding, hop counts, register access and back-pressure
+``test=mesh``        ``mesh_out`` against ``mesh_in`` two cycles earlier, through
+                     both resets
+===================  ==================================================================
+
+Each counterexample of a Murphi model becomes a case in one of these runs.
+
+Sign-off is the installed ``signoff`` command, configured in
+``signoff/llc_bank.toml`` and ``signoff/llc_data.toml`` with the locked limits.
+``make signoff`` builds both levels from a clean checkout to GDS and runs the
+command on the bank and then on the top. The project's own scripts cover what
+the command does not: a scan shift simulation through every chain, a
+four-state simulation in which no control output is unknown after reset, flat
+timing across both levels with extracted parasitics, the SLVT share, and the
+bus table. Timing is read at SS with 5% OCV and at FF for hold. Figures that
+rest on the SRAMs' typical-only views, derated by 10%, are estimates.
