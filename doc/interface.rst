@@ -223,7 +223,7 @@ Addr     Register            Acc   Reset         Bits
 0x01     CONTROL             RW    0x0003        0 count enable, 1 log enable
 0x02     INJECT              RW    0x0000        15 arm (reads as pending), 14 parity (1) or data (0),
                                                  13:12 bank, 8:0 bit
-0x03     CNT_CLEAN           RO    0             parity errors on clean lines
+0x03     CNT_CLEAN           RO    0             READ and EVICT answered REFETCH
 0x04     CNT_CORRECTED       RO    0             rebuilds that corrected a line
 0x05     CNT_UNCORRECTABLE   RO    0             rebuilds that poisoned a group's lines
 0x06     CNT_FATAL           RO    0             READ and EVICT answered FATAL

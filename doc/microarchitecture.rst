@@ -304,7 +304,7 @@ Error events
 ==================  ==============================================================
 Event               When
 ==================  ==============================================================
-CLEAN               a parity error on a clean, unpoisoned line at the gate (any operation)
+CLEAN               a READ or EVICT of a clean, unpoisoned line answered REFETCH
 CORRECTED           a rebuild wrote the corrected line
 UNCORRECTABLE       a rebuild found a second failed line and poisoned the group's failed lines
 FATAL               a READ or EVICT of a poisoned line
