@@ -126,7 +126,7 @@ dispatch and ``rd_ready`` has been high. Dispatch holds a request when:
 * it is a READ or EVICT less than two cycles after another one
 * it is a WRITE or FILL whose two beats were not both accepted at least two
   cycles before its issue
-* its bank's write buffer (three lines) is full, or the return path has no room
+* its bank's write buffer (two lines) is full, or the return path has no room
 * its bank is rebuilding or replaying
 * an older request is held
 

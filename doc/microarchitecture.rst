@@ -196,7 +196,7 @@ A bank takes every write beat addressed to it, whether it is held or not,
 because the beats of WRITEs issued just before a squash still arrive and their
 replays will find them in the buffer.
 
-The write buffer holds ``WB_BEATS`` beats (6), that is three lines, in a ring.
+The write buffer holds ``WB_BEATS`` beats (4), that is two lines, in a ring.
 Beats are written in arrival order and the gate consumes whole lines in issue
 order, so the ring needs no index in the command. A squashed WRITE or FILL
 leaves its line in place, and its replay finds it at the head again. Each line

@@ -21,7 +21,7 @@ sets. ``line[8]`` selects the set and ``line[7:0]`` the SRAM row. Each set has
 four 256x128 data SRAMs, each holding 128 bits of the line, and one 256x32
 parity SRAM with an even-parity bit for every 16 data bits. A bank also holds
 a 512-bit dirty vector, a 512-bit poison vector, a write buffer of
-``WB_BEATS`` beats (6, accepted from 4 to 7 after trial synthesis), the delta
+``WB_BEATS`` beats (4, set from the trial synthesis, see below), the delta
 register and the parity check.
 
 A group is the 32 lines of a bank that share ``line[8:5]``, so a bank has 16
@@ -134,8 +134,12 @@ about 580 after 25% derating.
 The outline is 29,232 um2, of which the macros take 11,938 um2 (41%). About
 4,000 scan flops at 0.36 um2 (SDFHx1 is 1.35 x 0.27 um) and 18,000 other cells
 at about 0.10 um2 add about 3,300 um2. Cells and macros together then fill 52%
-of the outline, the starting utilisation. The average cell area is an
-estimate until trial synthesis.
+of the outline, the starting utilisation.
+
+The trial synthesis of the bank gave 25,428 cells with a six-beat write
+buffer and 24,921 with four beats (runs/synthesis-trial.rst), so the buffer
+holds four beats, the depth nearest the 22,000 planned. The bank stays about
+13% above that estimate.
 
 The banks are placed with their bus corners at the die centre.
 

@@ -1,5 +1,5 @@
 module llc_bank #(
-    parameter WB_BEATS = 6
+    parameter WB_BEATS = 4
 ) (
     input          clk,
     input          rst,
