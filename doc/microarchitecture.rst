@@ -127,9 +127,10 @@ of the request codes) write enable of the five SRAMs of set ``line[8]``, row
 chunk is compared with its stored parity bit, giving 32 mismatch flags. The
 dirty and poison bits of the line are read. At the end of A the line is loaded
 into the read register (READ, EVICT) and into the delta register (WRITE, FILL,
-EVICT), and the flags, dirty bit and poison bit are registered.
+EVICT). Each data column ORs its eight flags, and the four column error bits,
+the dirty bit and the poison bit are registered.
 
-*G (D+4).* The gate. ``error`` is the OR of the 32 flags.
+*G (D+4).* The gate. ``error`` is the OR of the four column error bits.
 
 ==========  ==========================  ========================================
 Line state  Operation                   Outcome at the gate
@@ -168,11 +169,13 @@ the bank drops every further command except REBUILD_SEND until its rebuild has
 finished. Requests older than the failing one have passed their gates by then,
 and their deltas precede the rebuild's in the store.
 
-The rebuild sequencer then reads, one per cycle, every line of the group
-(``line[8:5]``) that is dirty, not poisoned and not the failing line. Each line
-goes through the set mux into the read register with its parity flags, and one
-cycle later is XORed into the delta register if its flags are clear. A line
-with any flag set is recorded as failed, and the group is then uncorrectable.
+The rebuild sequencer then steps through the 32 lines of the group
+(``line[8:5]``), one every two cycles, and reads each line that is dirty, not
+poisoned and not the failing line. Each line goes through the set mux into the
+read register with its column error bits. Its error is judged at the gate and
+registered, and one cycle later the line, still in the read register, is
+XORed into the delta register if it passed. A line that failed is recorded as
+failed, and the group is then uncorrectable. The scan takes 64 cycles.
 When the last line is in, the bank raises ``rb_request`` until it receives
 REBUILD_SEND in C. At the gate of REBUILD_SEND the delta register goes out on
 the delta bus like a delta, with kind CORRECT, or SET if the group is

@@ -115,6 +115,8 @@ module llc_bank_control (
     reg [2:0]  state;
     reg [8:0]  fail_line;
     reg [4:0]  probe_index;
+    reg        probe_phase;
+    reg        h_accumulate;
     reg        scan_issue;
     reg [8:0]  scan_line;
     reg [1:0]  drain_count;
@@ -263,7 +265,7 @@ module llc_bank_control (
     assign delta_start = (pass & (g_write | (g_dirty & (g_fill | g_evict)))) | g_send;
     assign delta_kind = g_send ? (uncorrectable ? KIND_SET : KIND_CORRECT) : KIND_DELTA;
     assign delta_clear = state == STATE_CAPTURE;
-    assign accumulate = g_check & ~error;
+    assign accumulate = h_accumulate;
     assign beat_low_load = (state == STATE_CORRECT) & wb_valid & wb_rebuild & ~wb_beat;
     assign beat_high_load = (state == STATE_CORRECT) & wb_valid & wb_rebuild & wb_beat;
 
@@ -304,7 +306,7 @@ module llc_bank_control (
                     state <= STATE_SCAN;
                 end
                 STATE_SCAN: begin
-                    if (probe_index == 5'd31)
+                    if ((probe_index == 5'd31) & probe_phase)
                         state <= STATE_DRAIN;
                 end
                 STATE_DRAIN: begin
@@ -339,18 +341,34 @@ module llc_bank_control (
     assign probing = state == STATE_SCAN;
     assign probe_line = {fail_line[8:5], probe_index};
 
+    // a line every second cycle, so that the read register still holds it
+    // when its registered parity result decides the accumulation
+    always @(posedge clk) begin
+        if (state == STATE_CAPTURE)
+            probe_phase <= 1'b0;
+        else
+            probe_phase <= ~probe_phase;
+    end
+
     always @(posedge clk) begin
         if (state == STATE_CAPTURE)
             probe_index <= 5'd0;
-        else
+        else if (probe_phase)
             probe_index <= probe_index + 5'd1;
+    end
+
+    always @(posedge clk) begin
+        if (reset)
+            h_accumulate <= 1'b0;
+        else
+            h_accumulate <= g_check & ~error;
     end
 
     always @(posedge clk) begin
         if (reset)
             scan_issue <= 1'b0;
         else
-            scan_issue <= probing & dirty_bit & ~poison_bit & (probe_index != fail_line[4:0]);
+            scan_issue <= probing & ~probe_phase & dirty_bit & ~poison_bit & (probe_index != fail_line[4:0]);
     end
 
     always @(posedge clk) begin

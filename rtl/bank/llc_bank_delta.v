@@ -30,6 +30,7 @@ module llc_bank_delta (
     wire         keep;
     wire [511:0] addend;
     wire [511:0] next_delta;
+    wire [255:0] gate_low;
     wire         low_enable;
     wire         high_enable;
     wire         out_enable;
@@ -87,8 +88,12 @@ module llc_bank_delta (
         .gated_clk   (out_clk)
     );
 
+    // beat 0 is formed from registers and the gate's early selects only, so
+    // that rebuild beats and parity results stay off this path
+    assign gate_low = (delta_low & {256{keep_old}}) ^ (head_line[255:0] & {256{add_new}});
+
     always @(posedge out_clk) begin
-        out_data <= second_pending ? delta_high : next_delta[255:0];
+        out_data <= second_pending ? delta_high : gate_low;
     end
 
     assign dl_data = out_data;

@@ -11,19 +11,24 @@ module llc_bank_read_register (
 );
 
     reg [511:0] line;
-    reg [31:0]  flags;
+    reg [3:0]   column_error;
 
     always @(posedge clk) begin
         if (data_load)
             line <= array_data;
     end
 
-    // flags are zero after any cycle without an array read
+    // one error bit per data column, zero after any cycle without an array
+    // read; the or of each column's eight flags is done before the register
+    // so that the gate sees only four bits
     always @(posedge clk) begin
-        flags <= array_flags & {32{flags_load}};
+        column_error[0] <= flags_load & (|array_flags[7:0]);
+        column_error[1] <= flags_load & (|array_flags[15:8]);
+        column_error[2] <= flags_load & (|array_flags[23:16]);
+        column_error[3] <= flags_load & (|array_flags[31:24]);
     end
 
-    assign error = |flags;
+    assign error = |column_error;
     assign read_line = line;
 
     // beat mux

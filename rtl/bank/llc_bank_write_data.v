@@ -10,6 +10,8 @@ module llc_bank_write_data (
 );
 
     wire [511:0] line;
+    wire [31:0]  head_parity;
+    wire [31:0]  delta_parity;
     wire [31:0]  parity;
     wire [31:0]  word_hit;
     wire [15:0]  bit_hit;
@@ -18,13 +20,17 @@ module llc_bank_write_data (
 
     assign line = from_delta ? delta_line : head_line;
 
-    // parity generation
+    // parity of each source, selected afterwards to keep the source select
+    // out of the xor trees
     genvar chunk;
     generate
         for (chunk = 0; chunk < 32; chunk = chunk + 1) begin : generate_parity
-            assign parity[chunk] = ^line[16*chunk+15:16*chunk];
+            assign head_parity[chunk] = ^head_line[16*chunk+15:16*chunk];
+            assign delta_parity[chunk] = ^delta_line[16*chunk+15:16*chunk];
         end
     endgenerate
+
+    assign parity = from_delta ? delta_parity : head_parity;
 
     // injection decode
     genvar index;
