@@ -132,6 +132,7 @@ module llc_bank_control (
     wire       squash_now;
     wire       take_request;
     wire       take_send;
+    wire       c_send;
     wire       probing;
     wire [8:0] probe_line;
     wire       c_access;
@@ -180,6 +181,10 @@ module llc_bank_control (
     end
 
     assign c_access = c_valid & (c_scan | ~c_op[2]);
+
+    // the state machine sees REBUILD_SEND from the command register, to keep
+    // the port off its next-state logic
+    assign c_send = c_valid & ~c_scan & (c_op == OP_SEND);
 
     // array access stage (A)
     always @(posedge clk) begin
@@ -314,7 +319,7 @@ module llc_bank_control (
                         state <= STATE_REQUEST;
                 end
                 STATE_REQUEST: begin
-                    if (take_send)
+                    if (c_send)
                         state <= STATE_SEND;
                 end
                 STATE_SEND: begin
@@ -401,7 +406,7 @@ module llc_bank_control (
         if (reset)
             rb_request <= 1'b0;
         else
-            rb_request <= ((state == STATE_DRAIN) & (drain_count == 2'd3)) | (rb_request & ~take_send);
+            rb_request <= ((state == STATE_DRAIN) & (drain_count == 2'd3)) | (rb_request & ~c_send);
     end
 
     always @(posedge clk) begin
