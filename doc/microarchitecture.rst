@@ -296,8 +296,9 @@ Port                  Dir    Meaning
 ``err_line[8:0]``     out    line of the event
 ====================  =====  ==========================================================
 
-Every output is driven by a register, except ``rd_*`` (read register and beat
-mux) and ``scan_out``. ``rd_valid`` for beat 0 depends on the gate decision in
+Every output is driven by a register, except ``rd_valid`` and ``rd_status``
+(gate logic) and ``scan_out``. ``rd_data`` comes straight from the low half of
+the read register, into which beat 1 moves at the end of G. ``rd_valid`` for beat 0 depends on the gate decision in
 G, so the path from the flag register through the OR, the gate and the bank's
 edge to the return mux is budgeted in the constraints.
 

@@ -61,7 +61,7 @@ module llc_bank #(
     wire           poison_bit;
     wire           read_load;
     wire           flags_load;
-    wire           beat_select;
+    wire           beat_shift;
     wire [511:0]   read_line;
 
     wire [8:0]     update_line;
@@ -124,7 +124,7 @@ module llc_bank #(
         .poison_bit       (poison_bit),
         .read_load        (read_load),
         .flags_load       (flags_load),
-        .beat_select      (beat_select),
+        .beat_shift      (beat_shift),
         .update_line      (update_line),
         .set_dirty        (set_dirty),
         .clear_dirty      (clear_dirty),
@@ -180,7 +180,7 @@ module llc_bank #(
         .flags_load  (flags_load),
         .array_data  (array_data),
         .array_flags (array_flags),
-        .beat_select (beat_select),
+        .beat_shift (beat_shift),
         .error       (error),
         .read_line   (read_line),
         .rd_data     (rd_data)

@@ -28,7 +28,7 @@ module llc_bank_control (
     input             poison_bit,
     output            read_load,
     output            flags_load,
-    output            beat_select,
+    output            beat_shift,
 
     output     [8:0]  update_line,
     output            set_dirty,
@@ -254,7 +254,7 @@ module llc_bank_control (
 
     assign rd_valid = beat0 | beat1_pending;
     assign rd_status = beat1_pending ? beat1_status : status_now;
-    assign beat_select = beat1_pending;
+    assign beat_shift = g_valid & ~g_scan & (g_read | g_evict);
 
     // dirty and poison update at the gate
     assign update_line = g_line;

@@ -4,18 +4,28 @@ module llc_bank_read_register (
     input          flags_load,
     input  [511:0] array_data,
     input  [31:0]  array_flags,
-    input          beat_select,
+    input          beat_shift,
     output         error,
     output [511:0] read_line,
     output [255:0] rd_data
 );
 
-    reg [511:0] line;
+    reg [255:0] line_low;
+    reg [255:0] line_high;
     reg [3:0]   column_error;
+
+    // beat 1 moves into the low half at the gate, so the read port is driven
+    // straight from a register with no beat mux behind it
+    always @(posedge clk) begin
+        if (data_load)
+            line_high <= array_data[511:256];
+    end
 
     always @(posedge clk) begin
         if (data_load)
-            line <= array_data;
+            line_low <= array_data[255:0];
+        else if (beat_shift)
+            line_low <= line_high;
     end
 
     // one error bit per data column, zero after any cycle without an array
@@ -29,9 +39,8 @@ module llc_bank_read_register (
     end
 
     assign error = |column_error;
-    assign read_line = line;
+    assign read_line = {line_high, line_low};
 
-    // beat mux
-    assign rd_data = beat_select ? line[511:256] : line[255:0];
+    assign rd_data = line_low;
 
 endmodule
