@@ -49,8 +49,10 @@ Dispatch
 
 Dispatch keeps requests in order. It has a two-entry request queue whose head
 is the request register, so ``req_ready`` is a register output (low while the
-second entry is full). At most one command is issued per cycle, either the head
-of the queue or a replay (replays first). A command is issued in cycle D only
+second entry is full). At most one command is issued per cycle: a
+REBUILD_SEND first, then a replay, then the head of the queue. The rebuild
+goes first because WRITEs to other banks every two cycles could otherwise take
+every store slot. A command is issued in cycle D only
 when every condition below holds. Otherwise it waits, and every younger
 request waits behind it.
 
