@@ -1,0 +1,22 @@
+source flow/common.tcl
+
+# one corner a session: with several loaded, every view would get the slow
+# corner's clock-to-output and hide hold misses at the top
+set corner $::env(CORNER)
+read_views
+read_libs $corner
+read_db $out_dir/7_place.odb
+
+# write_timing_model counts the clock port's driving cell into every arc, so
+# the views are written with set_driving_cell turned off
+rename ::set_driving_cell ::flow_set_driving_cell
+proc ::set_driving_cell {args} {}
+read_constraints
+estimate_parasitics -placement
+
+file mkdir $out_dir/abstract
+write_timing_model -library_name ${top}_$corner -cell_name $top $out_dir/abstract/${top}_$corner.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $out_dir/abstract/$top.lef.new
+    file rename -force $out_dir/abstract/$top.lef.new $out_dir/abstract/$top.lef
+}

@@ -1,0 +1,71 @@
+# pin_groups: edge, layers taken in turn, offset from the edge's start, and
+# the order of the pins. A brace group of buses is interleaved bit by bit.
+source flow/ports.tcl
+
+set assigned {}
+foreach {edge layers start order} $pin_groups {
+    set names {}
+    foreach item $order {
+        if {[llength $item] > 1} {
+            set buses [lmap bus $item { ports_matching $bus }]
+            for {set index 0} {$index < [llength [lindex $buses 0]]} {incr index} {
+                foreach bus $buses {
+                    lappend names [lindex $bus $index]
+                }
+            }
+        } else {
+            lappend names {*}[ports_matching $item]
+        }
+    }
+
+    # tracks of each layer along the edge, every second one from the start
+    set slots {}
+    foreach layer $layers {
+        set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+        set along [expr {$edge in {east west} ? [$grid getGridY] : [$grid getGridX]}]
+        set offset [expr {round((($edge in {east west} ? [[$block getCoreArea] yMin] : [[$block getCoreArea] xMin]) / double($units) + $start) * $units)}]
+        set first [expr {[lsearch -sorted -integer -bisect $along $offset] + 1}]
+        set positions {}
+        for {set i $first} {$i < [llength $along]} {incr i 2} {
+            set position [lindex $along $i]
+            if {![under_strap $layer [expr {$position / double($units)}]]} {
+                lappend positions $position
+            }
+        }
+        dict set slots $layer $positions
+    }
+
+    set die [$block getDieArea]
+    set used [dict create]
+    set count 0
+    foreach name $names {
+        if {$name in $assigned} {
+            error "pin $name is placed twice"
+        }
+        set layer [lindex $layers [expr {$count % [llength $layers]}]]
+        set index [expr {[dict exists $used $layer] ? [dict get $used $layer] : 0}]
+        set position [lindex [dict get $slots $layer] $index]
+        if {$position eq ""} {
+            error "the $edge edge has no $layer track left for $name"
+        }
+        dict set used $layer [expr {$index + 1}]
+        set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($units)}]
+        set along [expr {$position / double($units)}]
+        switch $edge {
+            east  { set location [list [expr {[$die xMax] / double($units) - 0.12}] $along]; set size [list 0.240 $width] }
+            west  { set location [list [expr {[$die xMin] / double($units) + 0.12}] $along]; set size [list 0.240 $width] }
+            north { set location [list $along [expr {[$die yMax] / double($units) - 0.12}]]; set size [list $width 0.240] }
+            south { set location [list $along [expr {[$die yMin] / double($units) + 0.12}]]; set size [list $width 0.240] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary -placed_status
+        lappend assigned $name
+        incr count
+    }
+}
+
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] ni $assigned} {
+        error "port [$bterm getName] has no place on an edge"
+    }
+}

@@ -1,0 +1,4 @@
+# prints a list from a block's setup, for make
+lassign $argv setup name
+source $setup
+puts [join [set $name]]
