@@ -1,0 +1,19 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at SS on ideal
+clocks unless a record says otherwise, and rest on the SRAMs' typical-only
+views, so they are estimates. Overflow and DRC count stay empty until
+routing.
+
+=========================  ============  =======  ========  ========  =========  ========  =====  ==========  =================================
+Record                     Stage         RTL      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  Result
+=========================  ============  =======  ========  ========  =========  ========  =====  ==========  =================================
+synthesis-trial            synthesis     81538ef                                                  14,980      25,428 cells with six beats
+synthesis-trial            synthesis     033de8d                                                  14,775      24,921 cells with four beats, kept
+llc_bank-place, run 1      placement     (a)      -72.9     -9,624    36.2                         15,860      gate signals fanned out wide
+llc_bank-place, run 2      placement     95889fb  -18.3     -23.8     34.7                         15,841      beat mux behind the read register
+llc_bank-place, run 3      placement     70af965  +2.5      0         34.1                         15,830      met, 34,377 cells
+=========================  ============  =======  ========  ========  =========  ========  =====  ==========  =================================
+
+(a) 81538ef or 033de8d, see the record.

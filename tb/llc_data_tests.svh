@@ -1,0 +1,951 @@
+    // power-up: both resets low together, then each released on its own clock
+
+    task automatic startup();
+        fork
+            begin
+                wait_cycles(5);
+                core_checks = 1;
+                wait_cycles(20);
+                core_reset_release();
+                wait_core_ready();
+            end
+            begin
+                wait_ring_cycles(5);
+                ring_checks = 1;
+                wait_ring_cycles(4);
+                ring_reset_release();
+                wait_ring_ready();
+            end
+        join
+    endtask
+
+    task automatic finish_test();
+        longint start;
+        wait_core_idle();
+        start = ring_cycle;
+        while (ring_queue.size() || ring_presented != null || ring_inflight.size()) begin
+            @(posedge ring_clk);
+            if (ring_cycle - start > 2000) begin
+                fail("ring frames still held at the end");
+                break;
+            end
+        end
+        wait_cycles(40);
+        $display("checked %0d responses, %0d latencies, %0d ring frames, %0d register accesses, mesh lane in %0d cycles",
+                 checked_responses, checked_latencies, checked_frames, checked_registers, checked_mesh);
+        if (errors > 0) begin
+            $display("BENCH FAIL: %0d errors", errors);
+        end else begin
+            $display("BENCH PASS");
+        end
+        $finish;
+    endtask
+
+    task automatic run_test();
+        startup();
+        case (test_name)
+            "workload": test_workload();
+            "random": test_random();
+            "collide": test_collide();
+            "errors": test_errors();
+            "rebuild": test_rebuild();
+            "core_reset": test_core_reset();
+            "ring_reset": test_ring_reset();
+            "ring": test_ring();
+            "mesh": test_mesh();
+            default: fail($sformatf("unknown test %s", test_name));
+        endcase
+        finish_test();
+    endtask
+
+    function automatic real steady_cycles_per_line(longint times [$], int skip);
+        int first;
+        int last;
+        first = skip;
+        last = times.size() - 1 - skip;
+        if (last <= first)
+            return 0.0;
+        return real'(times[last] - times[first]) / real'(last - first);
+    endfunction
+
+    // one WRITE and one READ every two cycles, write data ahead, every READ at six cycles
+    task automatic test_workload();
+        int total;
+        int bank;
+        int line;
+        int written [4][$];
+        request_item item;
+        real line_in;
+        real line_out;
+        total = 4000;
+        for (int i = 0; i < total; i++) begin
+            bank = (i + i / 4) % 4;
+            if (i % 2 == 0) begin
+                line = rng.below(512);
+                item = send(OP_WRITE, bank, line);
+                if (i == 0)
+                    item.not_before = cycle + 16;
+                written[bank].push_back(line);
+            end else begin
+                line = written[bank].size() ? written[bank][rng.below(written[bank].size())] : rng.below(512);
+                void'(send(OP_READ, bank, line, 0, 6));
+            end
+        end
+        wait_core_idle();
+        line_in = steady_cycles_per_line(write_accept_cycles, 100);
+        line_out = steady_cycles_per_line(read_done_cycles, 100);
+        $display("workload: %0d WRITE and %0d READ alternating over the banks, %0d READ latencies of 6 cycles checked",
+                 write_accept_cycles.size(), read_done_cycles.size(), checked_latencies);
+        $display("FIGURE cycles_per_line_in %0.3f", line_in);
+        $display("FIGURE cycles_per_line_out %0.3f", line_out);
+
+        // the steady window, for the power analysis
+        $display("FIGURE steady_from_ns %0.3f", write_accept_times[100]);
+        $display("FIGURE steady_to_ns %0.3f", write_accept_times[write_accept_times.size() - 101]);
+        if (line_in > 2.0 || line_in == 0.0 || line_out > 2.0 || line_out == 0.0)
+            fail($sformatf("throughput %0.3f cycles per line in and %0.3f out, expected 2", line_in, line_out));
+    endtask
+
+    // mixed traffic on few lines, so that requests meet, then with flips that start rebuilds under traffic
+    task automatic test_random();
+        int banks [$];
+        int lines [$];
+        int others [$];
+        int base;
+        int reserved;
+        int busy [3];
+        int ready [3];
+        int gaps [3];
+        int count;
+        int flips;
+        int bank;
+        longint start;
+        request_item sentinel;
+        banks = '{0, 1, 2, 3};
+        base = rng.below(6) * 32 + rng.below(31);
+        lines = '{base, base + 1, base + 33, base + 256};
+        busy = '{85, 60, 30};
+        ready = '{100, 60, 25};
+        gaps = '{0, 20, 50};
+        reserved = 6;
+        count = 0;
+        flips = 0;
+        for (int phase = 0; phase < 9; phase++) begin
+            rd_ready_percent = ready[(phase + seed) % 3];
+            wr_gap_percent = gaps[(phase * 2 + seed) % 3];
+
+            // the flip goes to the next array write of its bank, so that bank is quiet while it is armed
+            if (phase >= 3) begin
+                strict_order = 0;
+                bank = rng.below(4);
+                others = banks;
+                others.delete(bank);
+                sentinel = send(OP_READ, bank, lines[rng.below(lines.size())]);
+                for (int i = 0; i < 40; i++) begin
+                    void'(send_random(others, lines, busy[(phase + 2 * seed) % 3], 35, reserved));
+                    count++;
+                end
+                start = cycle;
+                while (!sentinel.answered && cycle - start < 20000)
+                    @(posedge clk);
+                if (!model.inject_armed) begin
+                    inject(bank, rng.chance(50), rng.below(512));
+                    flips++;
+                end
+            end
+
+            for (int i = 0; i < 220; i++) begin
+                void'(send_random(banks, lines, busy[(phase + 2 * seed) % 3], 35, reserved));
+                count++;
+                wait_queue_below(8);
+            end
+        end
+        wait_core_idle();
+        rd_ready_percent = 100;
+        wr_gap_percent = 0;
+
+        // every failing dirty line is rebuilt before the store checks
+        foreach (banks[b])
+            foreach (lines[l])
+                void'(send(OP_READ, banks[b], lines[l]));
+        wait_core_idle();
+        check_counters("after random traffic");
+        foreach (banks[b]) begin
+            check_group(banks[b], lines[0] >> 5);
+            check_group(banks[b], lines[2] >> 5);
+            check_group(banks[b], lines[3] >> 5);
+        end
+        check_counters("after the store checks");
+        $display("random: %0d requests over %0d lines in %0d banks, rd_ready high %0d/%0d/%0d%%, %0d flips, %0d rebuilds, store words of 12 groups checked",
+                 count, lines.size(), banks.size(), ready[0], ready[1], ready[2], flips, model.rebuilds);
+    endtask
+
+    // issue cycle of the younger of two requests from an idle dispatch, by the dispatch rules
+    function automatic int pair_latency(bit [2:0] op1, int bank1, int line1, bit [2:0] op2, int bank2, int line2, int gap);
+        int accept2;
+        int issue1;
+        int issue2;
+        bit store1;
+        bit store2;
+        bit read1;
+        bit read2;
+        bit allowed;
+        int edges1 [$];
+        int edges2 [$];
+        accept2 = 1 + gap;
+        issue1 = 1;
+        store1 = op1 != OP_READ;
+        store2 = op2 != OP_READ;
+        read1 = op1 == OP_READ || op1 == OP_EVICT;
+        read2 = op2 == OP_READ || op2 == OP_EVICT;
+        edges1 = read1 ? '{issue1 + 2} : '{issue1 + 2, issue1 + 4};
+        issue2 = accept2 + 1;
+        forever begin
+            allowed = 1;
+            if (bank1 == bank2 && line1 == line2 && store1 && issue2 - issue1 < 3)
+                allowed = 0;
+            if (store1 && store2 && issue2 - issue1 < 2)
+                allowed = 0;
+            if (read1 && read2 && issue2 - issue1 < 2)
+                allowed = 0;
+            if (bank1 == bank2 && line1[8] == line2[8]) begin
+                edges2 = read2 ? '{issue2 + 2} : '{issue2 + 2, issue2 + 4};
+                foreach (edges1[i])
+                    foreach (edges2[j])
+                        if (edges1[i] == edges2[j])
+                            allowed = 0;
+            end
+            if (allowed)
+                break;
+            issue2++;
+        end
+        return issue2 + 5 - accept2;
+    endfunction
+
+    task automatic test_collide();
+        int banks [$];
+        int lines [$];
+        int base;
+        int bank1;
+        int bank2;
+        int line1;
+        int line2;
+        int pairs;
+        request_item first;
+        request_item second;
+        string relations [5];
+        relations = '{"same line", "same group", "same bank and set", "same bank, other set", "other bank"};
+        banks = '{0, 1, 2, 3};
+        base = rng.below(7) * 32 + rng.below(31);
+        lines = '{base, base + 1, base + 32, base + 256, base + 257};
+        initialize_lines(banks, lines);
+
+        // latency from an idle dispatch, every bank
+        foreach (banks[b]) begin
+            void'(send(OP_READ, banks[b], lines[rng.below(lines.size())], 0, 6));
+            wait_core_idle();
+            void'(send(OP_EVICT, banks[b], lines[rng.below(lines.size())], 0, 6));
+            wait_core_idle();
+        end
+
+        // a WRITE with its beats already in the FIFO does not delay a READ to another bank in the next cycle
+        foreach (banks[b]) begin
+            first = send(OP_WRITE, banks[b], lines[rng.below(lines.size())]);
+            first.not_before = cycle + 12;
+            void'(send(OP_READ, (banks[b] + 1 + rng.below(3)) % 4, lines[rng.below(lines.size())], 0, 6));
+            wait_core_idle();
+        end
+
+        // every pair of operations, in every relation, at every spacing up to three cycles
+        pairs = 0;
+        for (int relation = 0; relation < 5; relation++) begin
+            for (int op1 = 0; op1 < 4; op1++) begin
+                for (int op2 = 0; op2 < 4; op2++) begin
+                    for (int gap = 0; gap < 4; gap++) begin
+                        bank1 = rng.below(4);
+                        line1 = lines[rng.below(lines.size())];
+                        bank2 = bank1;
+                        line2 = line1;
+                        case (relation)
+                            1: line2 = line1 ^ 1;
+                            2: line2 = line1 ^ 32;
+                            3: line2 = line1 ^ 256;
+                            4: bank2 = (bank1 + 1 + rng.below(3)) % 4;
+                            default: ;
+                        endcase
+                        first = send(3'(op1), bank1, line1, 0, (op1 == OP_READ || op1 == OP_EVICT) ? 6 : 0);
+                        first.not_before = cycle + 12;
+                        second = send(3'(op2), bank2, line2, gap, 0);
+                        if (op2 == OP_READ || op2 == OP_EVICT)
+                            second.expect_latency = pair_latency(3'(op1), bank1, line1, 3'(op2), bank2, line2, gap);
+                        wait_core_idle(12);
+                        pairs++;
+                    end
+                end
+            end
+        end
+
+        // three requests back to back on one line and its neighbours
+        for (int i = 0; i < 60; i++) begin
+            bank1 = rng.below(4);
+            line1 = lines[rng.below(lines.size())];
+            for (int k = 0; k < 3; k++)
+                void'(send(random_op(35, 30, 15, 20), bank1, rng.chance(60) ? line1 : lines[rng.below(lines.size())], rng.below(2)));
+            wait_core_idle(4);
+        end
+
+        check_counters("after the collisions");
+        foreach (banks[b]) begin
+            check_group(banks[b], lines[0] >> 5);
+            check_group(banks[b], lines[2] >> 5);
+            check_group(banks[b], lines[3] >> 5);
+        end
+        check_counters("after the store checks");
+        $display("collide: %0d pairs over %0d relations (%s ... %s), gaps 0 to 3, store words of 12 groups rebuilt",
+                 pairs, 5, relations[0], relations[4]);
+    endtask
+
+    // flips on clean and dirty lines under each operation
+    task automatic test_errors();
+        int bank;
+        int line;
+        int group;
+        int flip_bit;
+        bit parity;
+        bit dirty;
+        int data_bits [8];
+        int parity_bits [4];
+        int cases;
+        int rebuilds;
+        data_bits = '{0, 15, 16, 255, 256, 300, 496, 511};
+        parity_bits = '{0, 15, 16, 31};
+        strict_order = 0;
+        cases = 0;
+        for (int state = 0; state < 2; state++) begin
+            for (int kind = 0; kind < 2; kind++) begin
+                for (int op = 0; op < 4; op++) begin
+                    dirty = state[0];
+                    parity = kind[0];
+                    bank = (cases + state) % 4;
+                    group = cases % 16;
+                    line = group * 32 + rng.below(32);
+                    flip_bit = parity ? parity_bits[rng.below(4)] : data_bits[rng.below(8)];
+                    void'(send(OP_FILL, bank, line));
+                    void'(send(OP_WRITE, bank, group * 32 + (line + 7) % 32));
+                    wait_core_idle();
+                    inject(bank, parity, flip_bit);
+                    void'(send(dirty ? OP_WRITE : OP_FILL, bank, line));
+                    wait_core_idle();
+                    wait_injection_applied($sformatf("%s flip of bit %0d into a %s line", parity ? "parity" : "data", flip_bit,
+                                                     dirty ? "dirty" : "clean"));
+                    if (!model.is_failing(bank, line))
+                        fail("the injected line does not fail in the model");
+                    rebuilds = model.rebuilds;
+                    void'(send(3'(op), bank, line));
+                    void'(send(OP_READ, bank, line));
+                    wait_core_idle();
+                    if (dirty && model.rebuilds == rebuilds)
+                        fail("a failing dirty line started no rebuild in the model");
+                    check_counters($sformatf("%s %s flip, then %s", dirty ? "dirty" : "clean", parity ? "parity" : "data",
+                                             op_name(3'(op))));
+                    if (dirty)
+                        check_group(bank, group);
+                    cases++;
+                end
+            end
+        end
+
+        // the corrected line of a rebuild takes the next flip, so the replay fails once more
+        bank = 2;
+        line = 14 * 32 + 3;
+        void'(send(OP_WRITE, bank, line));
+        wait_core_idle();
+        inject(bank, 1'b0, 77);
+        void'(send(OP_WRITE, bank, line));
+        wait_core_idle();
+        wait_injection_applied("data flip before a double rebuild");
+        inject(bank, 1'b1, 9);
+        rebuilds = model.rebuilds;
+        void'(send(OP_READ, bank, line));
+        wait_core_idle();
+        wait_injection_applied("parity flip into a corrected line");
+        if (model.rebuilds != rebuilds + 2)
+            fail("the double rebuild sequence did not rebuild twice in the model");
+        check_counters("after the double rebuild");
+        check_group(bank, 14);
+
+        // one INJECT write arms one flip, even with FILLs of its bank right behind it
+        begin
+            ring_item frame;
+            request_item reads [8];
+            int hits;
+            int hit_line;
+            for (int k = 0; k < 8; k++)
+                void'(send(OP_FILL, 1, 13 * 32 + k / 2 + (k % 2) * 256));
+            wait_core_idle();
+            frame = queue_frame(register_frame(1'b1, REG_INJECT, {1'b1, 1'b1, 2'd1, 3'b000, 9'd7}));
+            while (!frame.taken)
+                @(posedge clk);
+            for (int k = 0; k < 8; k++)
+                void'(send(OP_FILL, 1, 13 * 32 + k / 2 + (k % 2) * 256));
+            wait_core_idle();
+            while (!frame.done)
+                @(posedge ring_clk);
+            if (frame.response[15] != 1'b1)
+                fail($sformatf("INJECT write answered 0x%04h, without the arm bit", frame.response[15:0]));
+            wait_injection_applied("flip right behind its INJECT write");
+            for (int k = 0; k < 8; k++) begin
+                reads[k] = make_request(OP_READ, 1, 13 * 32 + k / 2 + (k % 2) * 256);
+                reads[k].status_free = 1;
+                queue_request(reads[k]);
+            end
+            wait_core_idle();
+            hits = 0;
+            hit_line = 0;
+            foreach (reads[k]) begin
+                if (reads[k].status == STATUS_REFETCH) begin
+                    hits++;
+                    hit_line = reads[k].line;
+                end
+            end
+            if (hits != 1)
+                fail($sformatf("one INJECT write flipped %0d of the 8 lines written behind it, expected 1", hits));
+            else
+                model.note_event(KIND_CLEAN, 1, hit_line, 1);
+            for (int k = 0; k < 8; k++)
+                void'(send(OP_FILL, 1, 13 * 32 + k / 2 + (k % 2) * 256));
+            wait_core_idle();
+            check_counters("after FILLs right behind an INJECT write");
+        end
+
+        // every data chunk and parity bit of every bank, each flip written by a FILL and read back as REFETCH
+        for (int sweep_bank = 0; sweep_bank < 4; sweep_bank++) begin
+            line = 15 * 32 + 24 + sweep_bank;
+            for (int chunk = 0; chunk < 32; chunk++) begin
+                for (int target = 0; target < 2; target++) begin
+                    inject(sweep_bank, target[0], target ? chunk : chunk * 16 + rng.below(16));
+                    void'(send(OP_FILL, sweep_bank, line));
+                    void'(send(OP_READ, sweep_bank, line));
+                    wait_core_idle(4);
+                    cases++;
+                end
+            end
+        end
+        check_counters("after the flip sweep");
+
+        // data flips on dirty lines left no trace in the store
+        for (int g = 0; g < 16; g += 5)
+            for (int b = 0; b < 4; b++)
+                check_group(b, g);
+        check_counters("at the end");
+        $display("errors: %0d injection cases (clean and dirty, data and parity, under READ, WRITE, FILL and EVICT), %0d rebuilds",
+                 cases, model.rebuilds);
+    endtask
+
+    task automatic test_rebuild();
+        int banks [$];
+        int lines [$];
+        int line_a;
+        int line_b;
+        int line_c;
+        int line_d;
+        int line_p;
+        int line_q;
+        int line_r;
+        int rebuilds;
+        int group;
+        request_item item;
+        strict_order = 0;
+
+        // younger requests to the rebuilding bank replay in order
+        line_a = 3 * 32 + 4;
+        line_b = 5 * 32 + 9;
+        line_c = 9 * 32 + 1;
+        line_d = 3 * 32 + 20;
+        void'(send(OP_WRITE, 1, line_a));
+        void'(send(OP_WRITE, 1, line_b));
+        void'(send(OP_WRITE, 1, line_c));
+        void'(send(OP_FILL, 1, line_d));
+        void'(send(OP_WRITE, 1, 3 * 32 + 7));
+        void'(send(OP_WRITE, 2, 40));
+        void'(send(OP_WRITE, 0, 41));
+        wait_core_idle();
+        inject(1, 1'b0, 130);
+        void'(send(OP_WRITE, 1, line_a));
+        wait_core_idle();
+        wait_injection_applied("flip for the replay case");
+        rebuilds = model.rebuilds;
+        void'(send(OP_READ, 1, line_a));
+        void'(send(OP_READ, 1, line_b));
+        void'(send(OP_WRITE, 1, line_c));
+        void'(send(OP_READ, 1, line_c));
+        void'(send(OP_READ, 2, 40));
+        void'(send(OP_EVICT, 1, line_b));
+        void'(send(OP_WRITE, 1, line_a));
+        void'(send(OP_READ, 1, line_a));
+        void'(send(OP_WRITE, 0, 41));
+        void'(send(OP_FILL, 1, line_d));
+        void'(send(OP_READ, 1, line_d));
+        void'(send(OP_READ, 0, 41));
+        void'(send(OP_EVICT, 1, line_a));
+        wait_core_idle();
+        if (model.rebuilds != rebuilds + 1)
+            fail("the replay case did not rebuild once in the model");
+        check_counters("after a rebuild with younger requests");
+        check_group(1, 3);
+
+        // a failing EVICT returns the corrected old line, then the FILL behind it takes effect
+        line_a = 6 * 32 + 30;
+        void'(send(OP_WRITE, 2, line_a));
+        void'(send(OP_WRITE, 2, line_a ^ 2));
+        wait_core_idle();
+        inject(2, 1'b1, 22);
+        void'(send(OP_WRITE, 2, line_a));
+        wait_core_idle();
+        wait_injection_applied("flip for EVICT then FILL");
+        void'(send(OP_EVICT, 2, line_a));
+        void'(send(OP_FILL, 2, line_a));
+        void'(send(OP_READ, 2, line_a));
+        void'(send(OP_EVICT, 2, line_a));
+        wait_core_idle();
+        check_counters("after EVICT then FILL");
+        check_group(2, 6);
+
+        // a rebuild in one bank while the others carry READ and WRITE traffic
+        banks = '{0, 1, 2};
+        lines = '{17, 18, 17 + 256, 50, 300};
+        initialize_lines(banks, lines);
+        line_a = 11 * 32 + 12;
+        void'(send(OP_WRITE, 3, line_a));
+        void'(send(OP_WRITE, 3, line_a + 1));
+        wait_core_idle();
+        inject(3, 1'b0, 400);
+        void'(send(OP_WRITE, 3, line_a));
+        wait_core_idle();
+        wait_injection_applied("flip for the rebuild under traffic");
+        rebuilds = model.rebuilds;
+        for (int i = 0; i < 240; i++) begin
+            if (i == 60) begin
+                void'(send(OP_READ, 3, line_a));
+                void'(send(OP_WRITE, 3, line_a + 1));
+                void'(send(OP_READ, 3, line_a + 1));
+            end
+            item = send(i % 2 ? OP_READ : OP_WRITE, banks[(i + i / 3) % 3], lines[rng.below(lines.size())]);
+        end
+        wait_core_idle();
+        if (model.rebuilds != rebuilds + 1)
+            fail("the rebuild under traffic did not rebuild once in the model");
+        check_counters("after a rebuild under traffic");
+
+        // replay lists that mix every operation behind a failing one
+        for (int pattern = 0; pattern < 8; pattern++) begin
+            bit [2:0] order [4];
+            int bank;
+            int young [3];
+            case (pattern)
+                0: order = '{OP_READ, OP_EVICT, OP_READ, OP_WRITE};
+                1: order = '{OP_EVICT, OP_READ, OP_WRITE, OP_EVICT};
+                2: order = '{OP_WRITE, OP_EVICT, OP_FILL, OP_READ};
+                3: order = '{OP_FILL, OP_READ, OP_EVICT, OP_READ};
+                4: order = '{OP_READ, OP_READ, OP_EVICT, OP_FILL};
+                5: order = '{OP_EVICT, OP_EVICT, OP_READ, OP_READ};
+                6: order = '{OP_WRITE, OP_READ, OP_EVICT, OP_WRITE};
+                default: order = '{OP_READ, OP_WRITE, OP_EVICT, OP_EVICT};
+            endcase
+            bank = pattern % 4;
+            line_a = 7 * 32 + pattern;
+            young = '{line_a ^ 256, 2 * 32 + pattern, 2 * 32 + pattern + 256};
+            void'(send(OP_WRITE, bank, line_a));
+            foreach (young[k])
+                void'(send(rng.chance(50) ? OP_WRITE : OP_FILL, bank, young[k]));
+            wait_core_idle();
+            inject(bank, pattern[0], pattern[0] ? rng.below(32) : rng.below(512));
+            void'(send(OP_WRITE, bank, line_a));
+            wait_core_idle();
+            wait_injection_applied("flip for a replay list");
+            rebuilds = model.rebuilds;
+            void'(send(order[0], bank, line_a));
+            for (int k = 0; k < 3; k++) begin
+                void'(send(order[k + 1], bank, young[k]));
+                if (pattern >= 4)
+                    void'(send(OP_READ, (bank + 1) % 4, 41));
+            end
+            wait_core_idle();
+            if (model.rebuilds != rebuilds + 1)
+                fail($sformatf("replay list %0d did not rebuild once in the model", pattern));
+        end
+        check_counters("after the replay lists");
+
+        // two failing lines in one group: both poisoned, READ and EVICT give FATAL, WRITE and FILL clear it
+        group = 12;
+        line_p = group * 32 + 2;
+        line_q = group * 32 + 17;
+        line_r = group * 32 + 25;
+        void'(send(OP_WRITE, 0, line_r));
+        void'(send(OP_WRITE, 0, line_p));
+        wait_core_idle();
+        inject(0, 1'b0, 5);
+        void'(send(OP_WRITE, 0, line_p));
+        wait_core_idle();
+        wait_injection_applied("first flip of the group");
+        inject(0, 1'b1, 30);
+        void'(send(OP_WRITE, 0, line_q));
+        wait_core_idle();
+        wait_injection_applied("second flip of the group");
+        void'(send(OP_READ, 0, line_p));
+        wait_core_idle();
+        if (!model.is_poisoned(0, line_p) || !model.is_poisoned(0, line_q))
+            fail("the model did not poison both lines");
+        check_counters("after the uncorrectable rebuild");
+        void'(send(OP_READ, 0, line_q));
+        void'(send(OP_EVICT, 0, line_p));
+        void'(send(OP_READ, 0, line_r));
+        wait_core_idle();
+        check_counters("after FATAL answers");
+        void'(send(OP_WRITE, 0, line_p));
+        void'(send(OP_READ, 0, line_p));
+        void'(send(OP_FILL, 0, line_q));
+        void'(send(OP_READ, 0, line_q));
+        void'(send(OP_EVICT, 0, line_q));
+        wait_core_idle();
+        check_counters("after the poison was cleared");
+        check_group(0, group);
+
+        // the failing request is a WRITE, replayed onto a poisoned line
+        group = 13;
+        line_p = group * 32 + 8;
+        line_q = group * 32 + 9;
+        void'(send(OP_WRITE, 2, line_p));
+        void'(send(OP_WRITE, 2, line_q));
+        wait_core_idle();
+        inject(2, 1'b1, 3);
+        void'(send(OP_WRITE, 2, line_p));
+        wait_core_idle();
+        wait_injection_applied("flip of the first line");
+        inject(2, 1'b0, 260);
+        void'(send(OP_WRITE, 2, line_q));
+        wait_core_idle();
+        wait_injection_applied("flip of the second line");
+        void'(send(OP_WRITE, 2, line_p));
+        void'(send(OP_READ, 2, line_p));
+        void'(send(OP_READ, 2, line_q));
+        void'(send(OP_FILL, 2, line_q));
+        void'(send(OP_READ, 2, line_q));
+        wait_core_idle();
+        check_counters("after a replayed WRITE onto a poisoned line");
+        check_group(2, group);
+        $display("rebuild: %0d rebuilds, replays with younger requests, EVICT then FILL, traffic in other banks, two uncorrectable groups",
+                 model.rebuilds);
+    endtask
+
+    function automatic void check_first_access(request_item first);
+        if (first.accept_cycle != core_req_ready_cycle)
+            fail($sformatf("the first request after core reset was taken in cycle %0d, req_ready rose in cycle %0d",
+                           first.accept_cycle, core_req_ready_cycle));
+        if (first.beat0_cycle != core_wr_ready_cycle)
+            fail($sformatf("the first beat after core reset was taken in cycle %0d, wr_ready rose in cycle %0d",
+                           first.beat0_cycle, core_wr_ready_cycle));
+    endfunction
+
+    task automatic test_core_reset();
+        int banks [$];
+        int lines [$];
+        bit [15:0] status;
+        bit seen_reset;
+        request_item split;
+        request_item first;
+        request_item item;
+        banks = '{0, 1, 2, 3};
+        lines = '{70, 71, 70 + 256, 200};
+
+        // traffic, then rst_n between the two beats of a WRITE
+        for (int i = 0; i < 60; i++)
+            void'(send_random(banks, lines, 70, 20, 8));
+        split = send(OP_WRITE, 1, 71);
+        split.beat1_gap = 60;
+        for (int i = 0; i < 60; i++)
+            void'(send_random(banks, lines, 70, 20, 8));
+        while (split.beats_sent == 0)
+            @(posedge clk);
+        if (split.beats_sent != 1)
+            fail("the split WRITE sent both beats");
+        core_reset_assert();
+        seen_reset = 0;
+        fork
+            begin
+                wait_cycles(120);
+                core_reset_release();
+                first = send(OP_WRITE, 1, 71);
+                void'(send(OP_READ, 1, 71));
+                void'(send(OP_READ, 2, 200));
+                void'(send(OP_EVICT, 3, 70));
+            end
+            begin
+                for (int poll = 0; poll < 6; poll++) begin
+                    bit [31:0] response;
+                    ring_transfer({6'd2, 1'b0, 1'b0, 8'h07, 16'h1234}, response);
+                    reg_read(REG_STATUS, status);
+                    seen_reset |= status[0];
+                end
+            end
+        join
+
+        // the accesses above were offered in the first cycle that the ports were ready
+        while (core_waiting_ready) begin
+            reg_read(REG_STATUS, status);
+            seen_reset |= status[0];
+        end
+        if (!seen_reset)
+            fail("STATUS bit 0 never showed the core in reset");
+        wait_core_idle();
+        check_first_access(first);
+        check_counters("after core reset");
+        expect_register(REG_STATUS, 16'h0000, 16'h0007, "STATUS after core reset");
+
+        // rst_n with responses held back by rd_ready, and transfers in the two cycles before it acts
+        initialize_lines(banks, lines);
+        rd_ready_percent = 0;
+        for (int i = 0; i < 30; i++)
+            void'(send_random(banks, lines, 80, 0, 0));
+        wait_cycles(60);
+        core_reset_assert(2);
+        wait_cycles(10);
+        rd_ready_percent = 100;
+        wait_cycles(20);
+        core_reset_release();
+        first = send(OP_FILL, 0, 200);
+        void'(send(OP_READ, 0, 200));
+        void'(send(OP_WRITE, 3, 70));
+        void'(send(OP_READ, 3, 70));
+        wait_core_ready();
+        wait_core_idle();
+        check_first_access(first);
+        check_counters("after the second core reset");
+
+        // normal traffic afterwards
+        initialize_lines(banks, lines);
+        rd_ready_percent = 70;
+        for (int i = 0; i < 200; i++) begin
+            void'(send_random(banks, lines, 70, 30, 5));
+            wait_queue_below(8);
+        end
+        wait_core_idle();
+        rd_ready_percent = 100;
+        check_counters("after traffic following the resets");
+        $display("core_reset: two core resets in traffic, one between the beats of a WRITE, first-cycle accesses, STATUS bit 0");
+    endtask
+
+    task automatic test_ring_reset();
+        int banks [$];
+        int lines [$];
+        bit [15:0] data;
+        ring_item held;
+        ring_item first;
+        longint ready_cycle;
+        banks = '{0, 1, 2};
+        lines = '{90, 91, 90 + 256, 123};
+        initialize_lines(banks, lines);
+
+        // count and log disabled, one injection armed in the core for a bank without traffic
+        set_control(16'h0000);
+        for (int i = 0; i < 3; i++)
+            void'(send(3'(5 + i), 0, 0));
+        wait_core_idle();
+        inject(3, 1'b1, 12);
+
+        // core traffic goes on while the ring is reset twice
+        rd_ready_percent = 80;
+        for (int i = 0; i < 500; i++)
+            void'(send_random(banks, lines, 70, 30, 0));
+
+        ring_ready_percent = 60;
+        for (int i = 0; i < 20; i++)
+            void'(queue_frame({6'(1 + rng.below(4)), 1'b0, 1'(rng.below(2)), 8'(rng.below(256)), 16'(rng.below(65536))}, rng.below(2)));
+        while (ring_queue.size() || ring_presented != null || ring_inflight.size())
+            @(posedge ring_clk);
+
+        // a frame held at ring_out and another offered at ring_in
+        ring_ready_percent = 0;
+        ring_ready_run = 0;
+        held = queue_frame({6'd3, 1'b1, 1'b1, 8'h01, 16'hbeef});
+        first = queue_frame({6'd4, 1'b0, 1'b0, 8'h02, 16'h5a5a});
+        wait_ring_cycles(8);
+        ring_reset_assert();
+        wait_ring_cycles(6);
+        ring_reset_release();
+        wait_ring_ready();
+        ready_cycle = ring_cycle;
+        ring_ready_percent = 100;
+        wait_ring_cycles(10);
+        if (!first.done || first.take_cycle != ready_cycle)
+            fail($sformatf("the frame offered through the ring reset was taken in ring cycle %0d, ring_in_ready rose in %0d",
+                           first.take_cycle, ready_cycle));
+
+        expect_register(REG_CONTROL, 16'h0003, 16'h0003, "CONTROL after ring reset");
+        wait_ring_cycles(30);
+        expect_register(REG_STATUS, 16'h0004, 16'h0007, "STATUS after ring reset, injection still armed");
+        wait_cycles(12);
+        model.count_enable = 1;
+        model.log_enable = 1;
+
+        // frames in the two cycles before the reset acts are dropped, the ring then goes on
+        ring_ready_percent = 70;
+        for (int i = 0; i < 10; i++)
+            void'(queue_frame({6'(1 + rng.below(8)), 1'(rng.below(2)), 1'(rng.below(2)), 8'(rng.below(256)), 16'(rng.below(65536))}));
+        wait_ring_cycles(9);
+        ring_reset_assert();
+        wait_ring_cycles(5);
+        ring_reset_release();
+        wait_ring_ready();
+        ring_ready_percent = 100;
+        wait_core_idle();
+        wait_ring_cycles(60);
+
+        // the armed flip survived both ring resets
+        rd_ready_percent = 100;
+        void'(send(OP_FILL, 3, 33));
+        wait_core_idle();
+        wait_injection_applied("armed flip after ring reset");
+        void'(send(OP_READ, 3, 33));
+        for (int i = 0; i < 4; i++)
+            void'(send(3'(4 + i), 1, 5));
+        wait_core_idle();
+        check_counters("after ring resets");
+        $display("ring_reset: two ring resets with frames held and offered, 500 core requests across them, CONTROL and armed flip");
+    endtask
+
+    task automatic test_ring();
+        bit [15:0] data;
+        bit [15:0] readback;
+        bit [31:0] frame;
+        bit [31:0] response;
+        bit [7:0] unmapped [6];
+        int count;
+        unmapped = '{8'h09, 8'h0a, 8'h10, 8'h3f, 8'h80, 8'hff};
+
+        // the ring side copies of the core's state may be 24 ring cycles old
+        wait_ring_cycles(30);
+
+        // reset values
+        expect_register(REG_STATUS, 16'h0000, 16'hffff, "STATUS at reset");
+        expect_register(REG_CONTROL, 16'h0003, 16'hffff, "CONTROL at reset");
+        expect_register(REG_INJECT, 16'h0000, 16'hffff, "INJECT at reset");
+        for (int address = REG_CNT_CLEAN; address <= REG_LOG; address++)
+            expect_register(8'(address), 16'h0000, 16'hffff, "counter or LOG at reset");
+        foreach (unmapped[i])
+            expect_register(unmapped[i], 16'h0000, 16'hffff, "unmapped address");
+
+        // CONTROL is read and written, the rest ignore writes
+        for (int value = 0; value < 4; value++) begin
+            reg_write(REG_CONTROL, 16'(value), readback);
+            if (readback[1:0] != value[1:0])
+                fail($sformatf("CONTROL write of %0d answered 0x%04h", value, readback));
+            expect_register(REG_CONTROL, 16'(value), 16'h0003, "CONTROL read back");
+        end
+        for (int address = REG_CNT_CLEAN; address <= REG_LOG; address++) begin
+            reg_write(8'(address), 16'hffff, readback);
+            if (readback != 0)
+                fail($sformatf("write to read-only register 0x%02h answered 0x%04h", address, readback));
+            expect_register(8'(address), 16'h0000, 16'hffff, "read-only register after a write");
+        end
+        reg_write(REG_STATUS, 16'hffff, readback);
+        if (readback[2:0] != 0)
+            fail($sformatf("write to STATUS answered 0x%04h", readback));
+        foreach (unmapped[i]) begin
+            reg_write(unmapped[i], 16'hffff, readback);
+            if (readback != 0)
+                fail($sformatf("write to unmapped address 0x%02h answered 0x%04h", unmapped[i], readback));
+            expect_register(unmapped[i], 16'h0000, 16'hffff, "unmapped address after a write");
+        end
+
+        // frames for other slices and responses pass through, under backpressure
+        ring_ready_percent = 50;
+        count = 0;
+        for (int i = 0; i < 300; i++) begin
+            frame = {6'(1 + rng.below(63)), 1'b0, 1'(rng.below(2)), 8'(rng.below(256)), 16'(rng.below(65536))};
+            if (rng.chance(35))
+                frame = {6'(rng.below(64)), 1'b1, 1'(rng.below(2)), 8'(rng.below(256)), 16'(rng.below(65536))};
+            else if (rng.chance(15))
+                frame = {6'd0, 1'b0, 1'b0, 8'(rng.below(16)), 16'(rng.below(65536))};
+            void'(queue_frame(frame, rng.chance(70) ? 0 : rng.below(4)));
+            count++;
+        end
+        while (ring_queue.size() || ring_presented != null || ring_inflight.size())
+            @(posedge ring_clk);
+        ring_ready_percent = 100;
+
+        // a write to CONTROL meant for another slice, or already answered, is not executed here
+        ring_transfer({6'd1, 1'b0, 1'b1, REG_CONTROL, 16'h0000}, response);
+        ring_transfer({6'd0, 1'b1, 1'b1, REG_CONTROL, 16'h0000}, response);
+        expect_register(REG_CONTROL, 16'h0003, 16'h0003, "CONTROL after frames for other slices");
+
+        // BADOP counts while CONTROL bit 0 is set
+        set_control(16'h0002);
+        for (int i = 0; i < 5; i++)
+            void'(send(3'(4 + i % 4), i % 4, i));
+        wait_core_idle();
+        check_counters("reserved operations with counting off");
+        set_control(16'h0003);
+        for (int i = 0; i < 7; i++)
+            void'(send(3'(4 + i % 4), i % 4, i, i % 2));
+        wait_core_idle();
+        check_counters("reserved operations counted");
+
+        // LOG holds the most recent event while CONTROL bit 1 is set
+        void'(send(OP_FILL, 2, 77));
+        wait_core_idle();
+        inject(2, 1'b1, 31);
+        void'(send(OP_FILL, 2, 77));
+        wait_core_idle();
+        wait_injection_applied("parity flip for the log");
+        reg_read(REG_INJECT, data);
+        if (data[15] != 1'b0 || data[14:12] != 3'b110 || data[8:0] != 9'd31)
+            fail($sformatf("INJECT reads 0x%04h after its flip was applied, expected 0x%04h", data, 16'h601f));
+        set_control(16'h0001);
+        void'(send(OP_READ, 2, 77));
+        wait_core_idle();
+        check_counters("CLEAN event with the log off");
+        set_control(16'h0003);
+        void'(send(OP_EVICT, 2, 77));
+        wait_core_idle();
+        check_counters("CLEAN event with the log on");
+        expect_register(REG_STATUS, 16'h0000, 16'h0007, "STATUS when idle");
+
+        // BADOP saturates at 16 bits
+        for (int i = 0; i < 65540; i++) begin
+            void'(send(3'(4 + i % 4), i % 4, i % 512));
+            if (i % 64 == 63)
+                wait_queue_below(32);
+        end
+        wait_core_idle();
+        check_counters("BADOP past 65535");
+        $display("ring: every register, %0d frames passed on under backpressure, BADOP counting and saturation, LOG enable", count);
+    endtask
+
+    task automatic test_mesh();
+        int banks [$];
+        int lines [$];
+        banks = '{0, 1, 2, 3};
+        lines = '{9, 10, 300};
+        for (int round = 0; round < 2; round++) begin
+            for (int i = 0; i < 300; i++)
+                void'(send_random(banks, lines, 60, 20, 5));
+            wait_cycles(400);
+            core_reset_assert();
+            wait_cycles(30 + 7 * round);
+            if (round == 1)
+                ring_reset_assert();
+            wait_cycles(20);
+            core_reset_release();
+            if (round == 0)
+                ring_reset_assert();
+            wait_ring_cycles(5);
+            ring_reset_release();
+            wait_core_ready();
+            wait_ring_ready();
+        end
+        for (int i = 0; i < 100; i++)
+            void'(send_random(banks, lines, 60, 20, 5));
+        wait_core_idle();
+        $display("mesh: mesh_out against mesh_in of two cycles before in %0d cycles, across two core and two ring resets", checked_mesh);
+    endtask
