@@ -12,3 +12,38 @@ model = ["macros/fakeram7_256x32.v"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.v"]
+
+[files]
+synth = "build/llc_data/1_synth.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/llc_data.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/llc_data.shift.sdc"]
+
+[[macro]]
+name = "llc_bank"
+lef = "build/llc_bank/abstract/llc_bank.lef"
+lib = { slow = "build/llc_bank/abstract/llc_bank_SS.lib", typical = "build/llc_bank/abstract/llc_bank_TT.lib", fast = "build/llc_bank/abstract/llc_bank_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and the chains are stitched after placement"
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
