@@ -47,3 +47,29 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+
+# shift mode keeps the functional budgets of the data ports, which the scan
+# clock's 10 ns covers many times over
+[[timing.port]]
+name = ["req_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["wr_*", "rd_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["mesh_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.480]
+output_ns = [0.0, 0.480]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
