@@ -1,13 +1,17 @@
 CI_OUT := build/ci
+CI_CORES := 4
 
-.PHONY: test test-function test-early
+.PHONY: test test-function test-function-llc_bank test-function-llc_data test-early
+
 test: test-function ci-flow test-early check-floorplan check-floorplan-bad
-	@echo "ci: all steps passed"
+	@echo "ci: 5 passed, 0 failed"
 
-test-function:
-	signoff run signoff/llc_bank.toml --only lock,design,bench --out $(CI_OUT)/function_llc_bank
-	signoff run signoff/llc_data.toml --only lock,design,bench --out $(CI_OUT)/function_llc_data
+test-function: test-function-llc_bank test-function-llc_data
 
-test-early: ci-flow
-	signoff run signoff/llc_bank.toml --early build/llc_bank/3_place.odb --out $(CI_OUT)/early_llc_bank
-	signoff run signoff/llc_data.toml --early build/llc_data/1_synth.v --out $(CI_OUT)/early_llc_data
+test-function-llc_bank test-function-llc_data: test-function-%:
+	signoff run signoff/$*.toml -j $(CI_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/function_$*
+
+# early sign-off of each level on the database or netlist the flow made
+test-early: llc_bank-place llc_bank-abstract llc_data-synth
+	signoff run signoff/llc_bank.toml --early $(llc_bank_DIR)/7_place.odb --out $(CI_OUT)/early_llc_bank
+	signoff run signoff/llc_data.toml --early $(llc_data_DIR)/1_synth.v --out $(CI_OUT)/early_llc_data
