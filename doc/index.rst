@@ -18,5 +18,7 @@ processor.
    budgets
    models
    flow
+   backend
+   test
    integration
    design_review

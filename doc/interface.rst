@@ -251,7 +251,10 @@ Resets
 
 Both resets are asynchronous at the port and take effect through a two-stage
 synchronizer on their own clock. Hold each one low for at least four cycles
-of its clock.
+of its clock. At power-up both must be asserted, and ``rst_n`` must stay low
+until ``ring_rst_n`` has been low for four ``ring_clk`` cycles, because the
+core takes injection requests from ring registers that hold no defined value
+before the ring's first reset.
 
 *Core reset alone* (``rst_n``). The core domain is in reset from two to three
 ``clk`` cycles after ``rst_n`` falls until two to three cycles after it rises.

@@ -1,0 +1,2 @@
+# the request queue's ready register loses its reset
+/^ *ready <= 1'b0;$/d
