@@ -3,8 +3,8 @@ CI_CORES := 4
 
 .PHONY: test test-function test-function-llc_bank test-function-llc_data test-early
 
-test: test-function ci-flow test-early check-floorplan check-floorplan-bad
-	@echo "ci: 5 passed, 0 failed"
+test: test-function ci-flow test-early check-floorplan check-floorplan-bad test-own
+	@echo "ci: 6 passed, 0 failed"
 
 test-function: test-function-llc_bank test-function-llc_data
 
@@ -15,3 +15,7 @@ test-function-llc_bank test-function-llc_data: test-function-%:
 test-early: llc_bank-place llc_bank-abstract llc_data-synth
 	signoff run signoff/llc_bank.toml --early $(llc_bank_DIR)/7_place.odb --out $(CI_OUT)/early_llc_bank
 	signoff run signoff/llc_data.toml --early $(llc_data_DIR)/1_synth.v --out $(CI_OUT)/early_llc_data
+
+# the project's own checks, each beside the bad case it must fail on
+.PHONY: test-own
+test-own: reset-x reset-x-bad scan-flush-llc_bank scan-flush-bad
