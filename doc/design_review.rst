@@ -176,7 +176,7 @@ case handled, and "open" where nothing covers it yet.
        write of a line was lost.
      - A parity error in the old copy blocks a WRITE or FILL only on a dirty
        line. REFETCH applies to READ and EVICT.
-     - ``test=errors``, gate-level runs from random and all-ones SRAMs
+     - ``test=errors``; gate-level runs from random SRAMs are open
    * - DR-18
      - medium
      - With parity-bit flips alone the data of a failing dirty line is right,
@@ -202,3 +202,11 @@ case handled, and "open" where nothing covers it yet.
        the write fan-out register in the two cycles after issue and reach the
        bank's write buffer before its gate.
      - ``test=collide``, ``test=workload``
+   * - DR-21
+     - medium
+     - At power-up ``rst_n`` is released before the ring reset has acted. The
+       core's injector takes a request from ring registers that hold no
+       defined value yet and may arm a false flip for the next array write.
+     - The interface asks for both resets at power-up, with ``rst_n`` held low
+       until ``ring_rst_n`` has been low for four ring cycles.
+     - ``make reset-x``
