@@ -27,7 +27,7 @@
     },
     "spec": "doc/interface.rst",
     "model": "model/llc_reference.sv",
-    "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256"],
+    "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256", "llc_bank"],
     "platform": "asap7",
     "flow": null,
     "goal": null,
