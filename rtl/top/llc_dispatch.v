@@ -68,6 +68,7 @@ module llc_dispatch (
     reg [1:0] issue_bank_q;
     reg [7:0] issue_tag_q;
     reg       last_valid;
+    reg       push_valid_q;
     reg [2:0] last_op;
     reg [8:0] last_line;
     reg [1:0] last_bank;
@@ -135,7 +136,7 @@ module llc_dispatch (
             assign bank_idle[b] = mode == MODE_IDLE;
             assign bank_held[b] = mode == MODE_HELD;
             assign bank_replaying[b] = mode == MODE_REPLAY;
-            assign list_push[b] = head_take & head_bank == b;
+            assign list_push[b] = push_valid_q & issue_bank_q == b;
             assign list_replay_start[b] = (mode == MODE_SENT) & rb_done_q[b];
             assign list_replay_advance[b] = issue_replay & replay_bank == b;
 
@@ -143,9 +144,9 @@ module llc_dispatch (
                 .clk            (clk),
                 .rst            (rst),
                 .push           (list_push[b]),
-                .push_op        (head_op[1:0]),
-                .push_line      (head_line),
-                .push_tag       (head_tag),
+                .push_op        (issue_op[1:0]),
+                .push_line      (issue_line),
+                .push_tag       (issue_tag_q),
                 .pop            (gate_done_q[b]),
                 .replay_start   (list_replay_start[b]),
                 .replay_advance (list_replay_advance[b]),
@@ -253,7 +254,16 @@ module llc_dispatch (
     assign first_read = issue & from_queue & head_read;
     assign head_take = issue & from_queue;
 
-    // issue register
+    // issue register; a new request enters its bank's in-flight list from
+    // here, a cycle after the decision, to keep the list's write enables off
+    // the decision path
+    always @(posedge clk) begin
+        if (rst)
+            push_valid_q <= 1'b0;
+        else
+            push_valid_q <= head_take;
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             issue_valid <= 4'd0;

@@ -95,8 +95,9 @@ module llc_inflight_list (
         end
     end
 
-    assign full = count == ENTRIES;
-    assign write_full = write_count == WRITE_LINES;
+    // a push in this cycle counts already, because it was issued a cycle ago
+    assign full = count + {2'd0, push} >= ENTRIES;
+    assign write_full = write_count + {1'b0, push_write} >= WRITE_LINES;
     assign head_line = entry_line[head];
     assign replay_pending = replay_left != 3'd0;
     assign replay_op = entry_op[replay_pointer];
