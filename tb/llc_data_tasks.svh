@@ -21,6 +21,7 @@
         item.answered = 0;
         item.status_free = 0;
         item.status = 0;
+        item.answer_cycle = -1;
         item.beat0_cycle = -1;
         item.beat1_cycle = -1;
         item.number = requests_number;
@@ -259,6 +260,14 @@
             fail($sformatf("%s: LOG reads 0x%04h (valid %0b kind %0d bank %0d line 0x%03h), expected kind %0d bank %0d line 0x%03h",
                            where, data, data[15], data[14:13], data[12:11], data[8:0], model.log_kind, model.log_bank,
                            model.log_lines.size() ? model.log_lines[0] : 9'd0));
+    endtask
+
+    // a counter once the core's events have reached the ring side
+    task automatic read_counter(bit [7:0] address, output int value);
+        bit [15:0] data;
+        wait_ring_cycles(30);
+        reg_read(address, data);
+        value = data;
     endtask
 
     // error injection through INJECT, waited for until the core has taken it

@@ -88,6 +88,7 @@ module llc_data_tb;
         bit answered;
         bit status_free;
         bit [1:0] status;
+        longint answer_cycle;
         longint beat0_cycle;
         longint beat1_cycle;
         int number;
@@ -187,6 +188,7 @@ module llc_data_tb;
     bit core_reset_active;
     bit core_waiting_ready;
     longint core_fall_cycle;
+    bit core_held_rd_valid;
     longint core_rise_cycle;
     longint core_ready_cycle;
     longint core_req_ready_cycle;
@@ -355,7 +357,10 @@ module llc_data_tb;
     endfunction
 
     function automatic void core_reset_checks();
-        if (core_reset_active && cycle >= core_fall_cycle + 3) begin
+        // rst_n falls just after a clock edge, so the two-stage synchronizer asserts the reset exactly two cycles later
+        if (core_reset_active && cycle == core_fall_cycle + 1)
+            core_held_rd_valid = seen_rd_valid;
+        if (core_reset_active && cycle >= core_fall_cycle + 2) begin
             if (seen_req_ready || seen_wr_ready || seen_rd_valid)
                 fail($sformatf("core reset (rst_n fell in cycle %0d): req_ready %0b wr_ready %0b rd_valid %0b, expected all low",
                                core_fall_cycle, seen_req_ready, seen_wr_ready, seen_rd_valid));
@@ -441,6 +446,7 @@ module llc_data_tb;
             entry.beat0_cycle = cycle;
             entry.status = seen_rd_status;
             entry.request.status = seen_rd_status;
+            entry.request.answer_cycle = cycle;
             if (entry.optional)
                 return;
             head = head_expected_bank(entry.request.bank);
@@ -631,7 +637,8 @@ module llc_data_tb;
         seen_ring_out_valid = ring_out_valid;
         seen_ring_out_data = ring_out_data;
 
-        if (ring_reset_active && ring_cycle >= ring_fall_cycle + 3 && (seen_ring_in_ready || seen_ring_out_valid))
+        // ring_rst_n also falls just after an edge, so the reset acts exactly two cycles later
+        if (ring_reset_active && ring_cycle >= ring_fall_cycle + 2 && (seen_ring_in_ready || seen_ring_out_valid))
             fail($sformatf("ring reset (ring_rst_n fell in ring cycle %0d): ring_in_ready %0b ring_out_valid %0b, expected low",
                            ring_fall_cycle, seen_ring_in_ready, seen_ring_out_valid));
         if (ring_waiting_ready) begin
@@ -763,6 +770,7 @@ module llc_data_tb;
         core_reset_active = 1;
         core_waiting_ready = 0;
         core_fall_cycle = 1;
+        core_held_rd_valid = 0;
         core_rise_cycle = 0;
         core_ready_cycle = 0;
         core_req_ready_cycle = 0;

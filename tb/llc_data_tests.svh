@@ -222,6 +222,21 @@
         return issue2 + 5 - accept2;
     endfunction
 
+    // the two requests of a model case were accepted the stated cycles apart, with the write data ahead
+    function automatic void check_sequence(string name, request_item first, request_item second, int distance);
+        if (second.accept_cycle != first.accept_cycle + distance)
+            fail($sformatf("%s: requests accepted in cycles %0d and %0d, expected %0d apart", name,
+                           first.accept_cycle, second.accept_cycle, distance));
+        if ((first.op == OP_WRITE || first.op == OP_FILL) && first.beat1_cycle >= first.accept_cycle)
+            fail($sformatf("%s: the write data came in cycle %0d, not ahead of the request in cycle %0d", name,
+                           first.beat1_cycle, first.accept_cycle));
+        if ((second.op == OP_WRITE || second.op == OP_FILL) && second.beat1_cycle >= second.accept_cycle)
+            fail($sformatf("%s: the write data came in cycle %0d, not ahead of the request in cycle %0d", name,
+                           second.beat1_cycle, second.accept_cycle));
+        if ((second.op == OP_READ || second.op == OP_EVICT) && !second.answered)
+            fail($sformatf("%s: %s got no answer", name, request_text(second)));
+    endfunction
+
     task automatic test_collide();
         int banks [$];
         int lines [$];
@@ -293,6 +308,37 @@
                 void'(send(random_op(35, 30, 15, 20), bank1, rng.chance(60) ? line1 : lines[rng.below(lines.size())], rng.below(2)));
             wait_core_idle(4);
         end
+
+        // MC-1, a READ in the cycle after a WRITE of its line returns the new data
+        bank1 = rng.below(4);
+        line1 = lines[rng.below(lines.size())];
+        first = send(OP_WRITE, bank1, line1);
+        first.not_before = cycle + 12;
+        second = send(OP_READ, bank1, line1);
+        second.expect_latency = pair_latency(OP_WRITE, bank1, line1, OP_READ, bank1, line1, 0);
+        wait_core_idle();
+        check_sequence("MC-1", first, second, 1);
+        $display("MC-1: WRITE of bank %0d line 0x%03h in cycle 0, READ in cycle 1, new data returned after %0d cycles",
+                 bank1, line1, second.answer_cycle - second.accept_cycle);
+
+        // MC-2, a READ in cycle 2 meets the WRITE's array write on the SRAM of its set and waits a cycle
+        bank1 = rng.below(4);
+        line1 = base;
+        line2 = base + 1;
+        void'(send(OP_FILL, bank1, line2));
+        wait_core_idle();
+        first = send(OP_WRITE, bank1, line1);
+        first.not_before = cycle + 12;
+        second = send(OP_READ, bank1, line2, 1);
+        second.expect_latency = pair_latency(OP_WRITE, bank1, line1, OP_READ, bank1, line2, 1);
+        if (second.expect_latency != 7)
+            fail($sformatf("MC-2: the dispatch rules give a latency of %0d, expected 7", second.expect_latency));
+        wait_core_idle();
+        check_sequence("MC-2", first, second, 2);
+        void'(send(OP_READ, bank1, line1, 0, 6));
+        wait_core_idle();
+        $display("MC-2: FILL of bank %0d line 0x%03h, WRITE of line 0x%03h, READ of the filled line held a cycle, both lines read back",
+                 bank1, line2, line1);
 
         check_counters("after the collisions");
         foreach (banks[b]) begin
@@ -374,28 +420,32 @@
         check_counters("after the double rebuild");
         check_group(bank, 14);
 
-        // one INJECT write arms one flip, even with FILLs of its bank right behind it
+        // one INJECT write arms one flip, even with FILLs of its bank right behind it for as long as
+        // the request and acknowledge handshake with the ring takes
         begin
             ring_item frame;
-            request_item reads [8];
+            request_item reads [32];
             int hits;
             int hit_line;
-            for (int k = 0; k < 8; k++)
-                void'(send(OP_FILL, 1, 13 * 32 + k / 2 + (k % 2) * 256));
+            int fills [32];
+            for (int k = 0; k < 32; k++)
+                fills[k] = (13 * 32 + k / 2) ^ ((k % 2) * 256);
+            foreach (fills[k])
+                void'(send(OP_FILL, 1, fills[k]));
             wait_core_idle();
             frame = queue_frame(register_frame(1'b1, REG_INJECT, {1'b1, 1'b1, 2'd1, 3'b000, 9'd7}));
             while (!frame.taken)
                 @(posedge clk);
-            for (int k = 0; k < 8; k++)
-                void'(send(OP_FILL, 1, 13 * 32 + k / 2 + (k % 2) * 256));
+            foreach (fills[k])
+                void'(send(OP_FILL, 1, fills[k]));
             wait_core_idle();
             while (!frame.done)
                 @(posedge ring_clk);
             if (frame.response[15] != 1'b1)
                 fail($sformatf("INJECT write answered 0x%04h, without the arm bit", frame.response[15:0]));
             wait_injection_applied("flip right behind its INJECT write");
-            for (int k = 0; k < 8; k++) begin
-                reads[k] = make_request(OP_READ, 1, 13 * 32 + k / 2 + (k % 2) * 256);
+            foreach (fills[k]) begin
+                reads[k] = make_request(OP_READ, 1, fills[k]);
                 reads[k].status_free = 1;
                 queue_request(reads[k]);
             end
@@ -409,11 +459,11 @@
                 end
             end
             if (hits != 1)
-                fail($sformatf("one INJECT write flipped %0d of the 8 lines written behind it, expected 1", hits));
+                fail($sformatf("one INJECT write flipped %0d of the 32 lines written behind it, expected 1", hits));
             else
                 model.note_event(KIND_CLEAN, 1, hit_line, 1);
-            for (int k = 0; k < 8; k++)
-                void'(send(OP_FILL, 1, 13 * 32 + k / 2 + (k % 2) * 256));
+            foreach (fills[k])
+                void'(send(OP_FILL, 1, fills[k]));
             wait_core_idle();
             check_counters("after FILLs right behind an INJECT write");
         end
@@ -440,6 +490,213 @@
         check_counters("at the end");
         $display("errors: %0d injection cases (clean and dirty, data and parity, under READ, WRITE, FILL and EVICT), %0d rebuilds",
                  cases, model.rebuilds);
+    endtask
+
+    // dirty line of a group with a flip taken by its last WRITE
+    task automatic write_failing(int bank, int line, bit parity, int flip_bit, string what);
+        inject(bank, parity, flip_bit);
+        void'(send(OP_WRITE, bank, line));
+        wait_core_idle();
+        wait_injection_applied(what);
+        if (!model.is_failing(bank, line) || !model.is_dirty(bank, line))
+            fail($sformatf("%s: line 0x%03h of bank %0d is not dirty and failing in the model", what, line, bank));
+    endtask
+
+    // MC-3, a WRITE to the group in the cycle after the failing READ takes effect after the rebuild
+    task automatic model_case_3(int bank, int group);
+        int line_0;
+        int line_1;
+        int corrected;
+        int count;
+        request_item read;
+        request_item write;
+        line_0 = group * 32 + 6;
+        line_1 = group * 32 + 21;
+        void'(send(OP_WRITE, bank, line_1));
+        wait_core_idle();
+        read_counter(REG_CNT_CORRECTED, corrected);
+        write_failing(bank, line_0, 1'b1, 17, "MC-3");
+        read = send(OP_READ, bank, line_0);
+        read.not_before = cycle + 12;
+        write = send(OP_WRITE, bank, line_1);
+        wait_core_idle();
+        check_sequence("MC-3", read, write, 1);
+        if (read.status != STATUS_OK)
+            fail($sformatf("MC-3: READ of the failing line answered %s", status_name(read.status)));
+        void'(send(OP_READ, bank, line_1));
+        wait_core_idle();
+        read_counter(REG_CNT_CORRECTED, count);
+        if (count != corrected + 1)
+            fail($sformatf("MC-3: CNT_CORRECTED went from %0d to %0d, expected one rebuild", corrected, count));
+        check_group(bank, group);
+        $display("MC-3: READ of a failing dirty line with a WRITE to its group in the next cycle, corrected once, the WRITE after it");
+    endtask
+
+    // MC-4, a READ right behind the failing one is answered after it
+    task automatic model_case_4(int bank, int group);
+        int line_0;
+        int line_1;
+        request_item read_1;
+        request_item read_0;
+        line_0 = group * 32 + 3;
+        line_1 = group * 32 + 30;
+        void'(send(OP_WRITE, bank, line_0));
+        wait_core_idle();
+        write_failing(bank, line_1, 1'b0, 200, "MC-4");
+        read_1 = send(OP_READ, bank, line_1);
+        read_0 = send(OP_READ, bank, line_0);
+        wait_core_idle();
+        check_sequence("MC-4", read_1, read_0, 1);
+        if (read_1.status != STATUS_OK || read_0.status != STATUS_OK)
+            fail($sformatf("MC-4: READs answered %s and %s, expected OK", status_name(read_1.status), status_name(read_0.status)));
+        if (read_1.answer_cycle >= read_0.answer_cycle)
+            fail($sformatf("MC-4: the failing line was answered in cycle %0d, the READ behind it in cycle %0d",
+                           read_1.answer_cycle, read_0.answer_cycle));
+        $display("MC-4: READ of a failing dirty line and a READ of its group right behind, answered in order after the rebuild");
+    endtask
+
+    // MC-5, two lost lines are poisoned and dropped from the store word, so a later rebuild of the group is right
+    task automatic model_case_5(int bank, int group);
+        int line_0;
+        int line_1;
+        int lost;
+        int corrected;
+        int count;
+        request_item read_1;
+        request_item read_0;
+        line_0 = group * 32 + 9;
+        line_1 = group * 32 + 10;
+        read_counter(REG_CNT_UNCORRECTABLE, lost);
+        write_failing(bank, line_1, 1'b1, 4, "MC-5, first line");
+        write_failing(bank, line_0, 1'b0, 333, "MC-5, second line");
+        read_1 = send(OP_READ, bank, line_1);
+        read_0 = send(OP_READ, bank, line_0);
+        wait_core_idle();
+        if (read_1.status != STATUS_FATAL || read_0.status != STATUS_FATAL)
+            fail($sformatf("MC-5: READs of the lost lines answered %s and %s, expected FATAL",
+                           status_name(read_1.status), status_name(read_0.status)));
+        read_counter(REG_CNT_UNCORRECTABLE, count);
+        if (count != lost + 1)
+            fail($sformatf("MC-5: CNT_UNCORRECTABLE went from %0d to %0d, expected one", lost, count));
+        void'(send(OP_WRITE, bank, line_1));
+        wait_core_idle();
+        read_counter(REG_CNT_CORRECTED, corrected);
+        write_failing(bank, line_0, 1'b0, 45, "MC-5, line written again");
+        read_0 = send(OP_READ, bank, line_0);
+        wait_core_idle();
+        if (read_0.status != STATUS_OK)
+            fail($sformatf("MC-5: READ after the group was written again answered %s", status_name(read_0.status)));
+        read_counter(REG_CNT_CORRECTED, count);
+        if (count != corrected + 1)
+            fail($sformatf("MC-5: CNT_CORRECTED went from %0d to %0d, expected one rebuild", corrected, count));
+        $display("MC-5: two lost lines answered FATAL, then the group written again and rebuilt from its store word");
+    endtask
+
+    // a WRITE replayed just before an EVICT lets a READ of another bank issue between them, and the
+    // replayed EVICT must then wait a cycle, or its beats meet the READ's in the return mux
+    task automatic replayed_evicts();
+        int banks [$];
+        int lines [$];
+        int line_a;
+        int line_b;
+        int line_c;
+        int line_d;
+        int rebuilds;
+        request_item first;
+        request_item evicts [2];
+        banks = '{0, 1, 2, 3};
+        lines = '{60, 61, 316};
+        initialize_lines(banks, lines);
+        line_a = 4 * 32 + 10;
+        line_b = 12 * 32 + 11;
+        line_c = 5 * 32 + 12;
+        line_d = 13 * 32 + 13;
+        foreach (banks[b]) begin
+            void'(send(OP_WRITE, b, line_a));
+            void'(send(OP_WRITE, b, line_b));
+            void'(send(OP_WRITE, b, line_c));
+            void'(send(OP_WRITE, b, line_d));
+        end
+        wait_core_idle();
+        foreach (banks[b]) begin
+            write_failing(b, line_a, b[0], 40 + b, "replayed EVICTs");
+            rebuilds = model.rebuilds;
+            first = send(OP_WRITE, b, line_a);
+            first.not_before = cycle + 12;
+            evicts[0] = send(OP_EVICT, b, line_b);
+            void'(send(OP_WRITE, b, line_c));
+            evicts[1] = send(OP_EVICT, b, line_d);
+            for (int i = 0; i < 70; i++)
+                void'(send(OP_READ, (b + 1 + i % 3) % 4, lines[rng.below(lines.size())]));
+            wait_core_idle();
+            if (model.rebuilds != rebuilds + 1)
+                fail("replayed EVICTs: the failing WRITE did not rebuild once in the model");
+            if (evicts[0].status != STATUS_OK || evicts[1].status != STATUS_OK)
+                fail($sformatf("replayed EVICTs: answered %s and %s, expected OK",
+                               status_name(evicts[0].status), status_name(evicts[1].status)));
+            void'(send(OP_WRITE, b, line_b));
+            void'(send(OP_WRITE, b, line_d));
+        end
+        wait_core_idle();
+        $display("replayed EVICTs: in every bank a replay list of WRITE, EVICT, WRITE, EVICT with READs of the other banks queued behind");
+    endtask
+
+    // a squashed WRITE keeps its line in the write buffer while the beats of a younger WRITE arrive
+    task automatic squashed_write_data();
+        int line_b;
+        int line_c;
+        request_item first;
+        request_item second;
+        for (int bank = 0; bank < 4; bank++) begin
+            line_b = 14 * 32 + 5 + bank;
+            line_c = line_b ^ 256;
+            void'(send(OP_WRITE, bank, line_b));
+            void'(send(OP_WRITE, bank, line_c));
+            wait_core_idle();
+
+            // three lines a round, so the squashed line sits once in each line of the buffer
+            for (int round = 0; round < 2; round++) begin
+                write_failing(bank, line_b, round[0], 100 + 7 * bank, "squashed WRITE");
+                first = send(OP_WRITE, bank, line_b);
+                first.not_before = cycle + 12;
+                second = send(OP_WRITE, bank, line_c);
+                void'(send(OP_READ, bank, line_b));
+                void'(send(OP_READ, bank, line_c));
+                wait_core_idle();
+                check_sequence("squashed WRITE", first, second, 1);
+            end
+        end
+        $display("squashed WRITE: in every bank twice, a younger WRITE's beats arriving while the squashed line waits for its replay");
+    endtask
+
+    // every line of a bank poisoned and answered FATAL, then written again and read back
+    task automatic poison_sweep(int bank);
+        int base;
+        for (int group = 0; group < 16; group++) begin
+            base = group * 32;
+            for (int i = 0; i < 32; i++)
+                void'(send(OP_WRITE, bank, base + i));
+            wait_core_idle();
+            for (int i = 0; i < 32; i++) begin
+                inject(bank, i[0], i[0] ? rng.below(32) : rng.below(512));
+                void'(send(OP_WRITE, bank, base + i));
+                wait_core_idle(4);
+            end
+            wait_injection_applied("poison sweep");
+            for (int i = 0; i < 32; i++)
+                void'(send(i % 3 ? OP_READ : OP_EVICT, bank, base + i));
+            wait_core_idle();
+            for (int i = 0; i < 32; i++)
+                if (!model.is_poisoned(bank, base + i))
+                    fail($sformatf("poison sweep: line 0x%03h of bank %0d is not poisoned in the model", base + i, bank));
+            for (int i = 0; i < 32; i++)
+                void'(send(i % 3 ? OP_WRITE : OP_FILL, bank, base + i));
+            for (int i = 0; i < 32; i++)
+                void'(send(OP_READ, bank, base + i));
+            wait_core_idle();
+        end
+        $display("poison sweep: all 512 lines of bank %0d dirty and failing, poisoned by 16 rebuilds, answered FATAL, written and read back",
+                 bank);
     endtask
 
     task automatic test_rebuild();
@@ -634,7 +891,17 @@
         wait_core_idle();
         check_counters("after a replayed WRITE onto a poisoned line");
         check_group(2, group);
-        $display("rebuild: %0d rebuilds, replays with younger requests, EVICT then FILL, traffic in other banks, two uncorrectable groups",
+        model_case_3(1, 10);
+        model_case_4(2, 10);
+        model_case_5(3, 10);
+        replayed_evicts();
+        squashed_write_data();
+        check_counters("after the model cases");
+        for (int bank = 0; bank < 4; bank++)
+            poison_sweep(bank);
+        check_counters("after the poison sweeps");
+        check_group(0, 5);
+        $display("rebuild: %0d rebuilds, replays with younger requests, EVICT then FILL, traffic in other banks, uncorrectable groups, every line poisoned",
                  model.rebuilds);
     endtask
 
@@ -701,6 +968,26 @@
         check_first_access(first);
         check_counters("after core reset");
         expect_register(REG_STATUS, 16'h0000, 16'h0007, "STATUS after core reset");
+
+        // a beat held by rd_ready low is on rd_valid up to the cycle before the reset acts, and gone in that cycle
+        void'(send(OP_WRITE, 2, 200));
+        wait_core_idle();
+        rd_ready_percent = 0;
+        rd_ready_run = 0;
+        void'(send(OP_READ, 2, 200));
+        while (!seen_rd_valid)
+            @(posedge clk);
+        wait_cycles(3);
+        core_reset_assert();
+        wait_cycles(4);
+        if (!core_held_rd_valid)
+            fail("the beat held by rd_ready low left rd_valid before the core reset took effect");
+        rd_ready_percent = 100;
+        wait_cycles(10);
+        core_reset_release();
+        wait_core_ready();
+        $display("core_reset: beat held on rd_valid in cycle %0d, rd_valid low from cycle %0d, in which the synchronized reset asserts",
+                 core_fall_cycle + 1, core_fall_cycle + 2);
 
         // rst_n with responses held back by rd_ready, and transfers in the two cycles before it acts
         initialize_lines(banks, lines);
