@@ -251,7 +251,10 @@ Resets
 
 Both resets are asynchronous at the port and take effect through a two-stage
 synchronizer on their own clock. Hold each one low for at least four cycles
-of its clock. At power-up both must be asserted, and ``rst_n`` must stay low
+of its clock. A domain enters reset at the second or third rising edge of its
+clock after its reset falls, and exactly at the second when the reset falls
+just after an edge. It leaves reset the same number of edges after the reset
+rises. At power-up both must be asserted, and ``rst_n`` must stay low
 until ``ring_rst_n`` has been low for four ``ring_clk`` cycles, because the
 core takes injection requests from ring registers that hold no defined value
 before the ring's first reset.

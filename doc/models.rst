@@ -190,7 +190,8 @@ Bench cases
 
 Lines L0 and L1 are in one group of one bank. Cycles count from the
 acceptance of the first request, and both beats of every WRITE are accepted
-before its request.
+before its request. The bench runs MC-1 and MC-2 in ``test=collide`` and
+MC-3 to MC-5 in ``test=rebuild``, each printing a line that names it.
 
 .. list-table::
    :header-rows: 1
