@@ -5,7 +5,7 @@ source flow/common.tcl
 set corner $::env(CORNER)
 read_views
 read_libs $corner
-read_db $out_dir/7_place.odb
+read_db $out_dir/$::env(STAGE).odb
 
 # write_timing_model counts the clock port's driving cell into every arc, so
 # the views are written with set_driving_cell turned off

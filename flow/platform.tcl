@@ -57,4 +57,13 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # platform scripts, read in place
 set tracks_tcl $platform_dir/openRoad/make_tracks.tcl
+
+# M6 tracks start at 0.012 um rather than the platform's 0.016. With M4 at
+# 0.012 on its 0.048 pitch, both grids are then symmetric about the centre of
+# a block whose height is 0.024 past a multiple of 0.192 um (the bank's
+# 126.36), so a copy flipped about x keeps its M4 and M6 pins on the parent's
+# tracks. With the platform's offsets no height or pin position does that.
+set track_overrides {
+    M6 {-x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.064}
+}
 set rc_tcl $platform_dir/setRC.tcl

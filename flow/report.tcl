@@ -23,7 +23,10 @@ foreach {kind query} $path_kinds {
     if {![llength $paths]} {
         error "path kind $kind matches no path"
     }
-    set path [lindex $paths 0]
+    # one path comes back for each path group; the worst of them is kept
+    set path [lindex [lsort -real -command {apply {{a b} {
+        expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}
+    }}} $paths] 0]
     set slack [get_property $path slack]
     set start [get_full_name [get_property $path startpoint]]
     set end [get_full_name [get_property $path endpoint]]

@@ -15,6 +15,15 @@ global_connect
 
 # legal rows
 detailed_placement
+
+# Where legalisation moves cells far, as in the top's spine, setup is
+# repaired once more on the legal rows and the rows legalised again.
+if {[info exists repair_legal] && $repair_legal} {
+    estimate_parasitics -placement
+    repair_timing -setup
+    global_connect
+    detailed_placement
+}
 check_placement -verbose -report_file_name $out_dir/reports/check_placement.txt
 
 check_supplies

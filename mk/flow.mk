@@ -67,10 +67,13 @@ $$($(1)_DIR)/reports/7_place.sum: FORCE $$($(1)_DIR)/7_place.odb flow/report.tcl
 $$($(1)_DIR)/reports/timing_7_place.txt: $$($(1)_DIR)/reports/7_place.sum
 	env $$($(1)_ENV) STAGE=7_place $(OPENROAD_RUN) flow/report.tcl > $$($(1)_DIR)/logs/report_7_place.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/report_7_place.log; exit 1)
 
-$$($(1)_DIR)/abstract.sum: FORCE $$($(1)_DIR)/7_place.odb flow/abstract.tcl $$($(1)_SDC) $(FLOW_COMMON) $$($(1)_SETUP)
+# the views come from the stitched database once there is one, so that the
+# scan outputs have their arcs
+$(1)_ABSTRACT_STAGE ?= $$(if $$(wildcard $$($(1)_DIR)/8_stitch.odb),8_stitch,7_place)
+$$($(1)_DIR)/abstract.sum: FORCE $$($(1)_DIR)/$$($(1)_ABSTRACT_STAGE).odb flow/abstract.tcl $$($(1)_SDC) $(FLOW_COMMON) $$($(1)_SETUP)
 	$$(call flow_sum)
 $$($(1)_DIR)/abstract/$(1).lef: $$($(1)_DIR)/abstract.sum
-	$$(foreach corner,SS TT FF,env $$($(1)_ENV) CORNER=$$(corner) $(OPENROAD_RUN) flow/abstract.tcl > $$($(1)_DIR)/logs/abstract_$$(corner).log 2>&1 || (tail -20 $$($(1)_DIR)/logs/abstract_$$(corner).log; exit 1);)
+	$$(foreach corner,SS TT FF,env $$($(1)_ENV) STAGE=$$($(1)_ABSTRACT_STAGE) CORNER=$$(corner) $(OPENROAD_RUN) flow/abstract.tcl > $$($(1)_DIR)/logs/abstract_$$(corner).log 2>&1 || (tail -20 $$($(1)_DIR)/logs/abstract_$$(corner).log; exit 1);)
 
 .PHONY: $(1)-synth $(1)-scan $(1)-floorplan $(1)-pdn $(1)-taps $(1)-gplace $(1)-place $(1)-report $(1)-abstract
 $(1)-synth: $$($(1)_DIR)/1_synth.v
