@@ -62,3 +62,10 @@ Hold was met at SS before any tree. Nothing was timed at FF, and no clock
 tree was built (the next stages). The layout picture is llc_bank-place.png,
 with the ten SRAMs along the north edge as five facing pairs and the logic
 strip along the south edge, pins on the east edge.
+
+Run 4 (flow of c922685) rebuilt the bank after the M6 tracks were moved to
+start on the M4 grid, so that the copies mirrored about x keep their pins on
+track. It misses by 3.2 ps (TNS -5.0 ps) from the write buffer's head pointer
+to the write data of a parity SRAM, with 34,344 cells and 15,826 um2. That
+is within the 45 ps allowed at placement, and is left to the repair after
+the clock tree.

@@ -14,6 +14,10 @@ synthesis-trial            synthesis     033de8d                                
 llc_bank-place, run 1      placement     (a)      -72.9     -9,624    36.2                         15,860      gate signals fanned out wide
 llc_bank-place, run 2      placement     95889fb  -18.3     -23.8     34.7                         15,841      beat mux behind the read register
 llc_bank-place, run 3      placement     70af965  +2.5      0         34.1                         15,830      met, 34,377 cells
+llc_bank-place, run 4      placement     70af965  -3.2      -5.0      32.8                         15,826      M6 tracks moved, 34,344 cells
+llc_data-place, run 2      placement     50c60b2  -241.1    -8,852    51.4                         127,402     issue decision into the lists
+llc_data-place, run 3      placement     36935e5  -207.4    -5,499    50.8                         127,402     legalisation moved cells 54 um
+llc_data-place, run 4      placement     36935e5  -2.0      -2.5      49.9                         127,402     35,718 instances
 =========================  ============  =======  ========  ========  =========  ========  =====  ==========  =================================
 
 (a) 81538ef or 033de8d, see the record.
