@@ -143,20 +143,21 @@ R180), 1.51 um from the west and east edges and about 10.2 um from the north
 and south edges, which leaves a spine of 76.03 um and a centre channel of
 9.48 um. The three horizontal channels carry the mesh lane (96 bits each on
 M4 and M6) and are closed to cells west and east of the spine. The store
-SRAMs stand in the spine as a facing pair 60 um above the north banks' lower
-edge, clear of their logic strips and bus pins. Request, ring, clock, reset
-and scan ports are on the north edge of the spine, data ports on its south
-edge, ``mesh_in`` on the west edge and ``mesh_out`` on the east edge, a third
-in each channel. The grid uses M7 to M9 over the cell rails and joins each
-bank's M6 pins from M7. The cut pitches of the connections above M6 follow
-the ASAP7 spacing rules (0.34 by 0.08 um between M6 and M7, 0.114 um between
-M8 and M9).
+SRAMs stand in the spine as a facing pair from y = 188 to 235 um, above the
+north banks' logic strips and clear of their bus pins. Request, ring, clock,
+reset and scan ports are on the north edge of the spine, data ports on its
+south edge, ``mesh_in`` on the west edge and ``mesh_out`` on the east edge, a
+third in each channel. The grid uses M7 to M9 over the cell rails and joins
+each bank's M6 pins from M7. The cut pitches of the connections above M6
+follow the ASAP7 spacing rules (0.34 by 0.08 um between M6 and M7, 0.114 um
+between M8 and M9). The top's own cells are held to a region over the spine
+during global placement, and setup is repaired again after legalisation.
 
-The bank's pins on M4 and M6 cannot all meet the track grid in a copy that
-is flipped about x. The M4 tracks repeat every 0.048 um from 0.012 and the M6
-tracks every 0.064 um from 0.016, so a flipped copy at height y needs
-y + 126.36 um to fall 0.024 um past an M4 multiple and 0.032 um past an M6
-multiple, which no y satisfies. The north banks sit at 146.112 um, a
-multiple of 0.192 um, where both layers align. The south banks are placed
-exactly at 10.272 um with their M4 pins on track and their M6 pins 0.024 um
-off it, which the router must reach with a jog.
+The bank's pins on M4 and M6 must meet the track grid in copies flipped about
+x as well. The platform starts the M4 tracks at 0.012 um on a 0.048 um pitch
+and the M6 tracks at 0.016 um on 0.064 um, which no bank position can satisfy
+in both orientations. Both levels therefore start the M6 tracks at 0.012 um
+too. With the bank's height of 126.36 um both grids are then symmetric about
+the bank's centre line, and every bank stands on a multiple of 0.192 um
+(north banks at 146.112 um, south banks at 10.176 um) with all 837 M4 and M6
+pins on track.
