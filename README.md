@@ -8,38 +8,49 @@ is rebuilt without loss. It is built in ASAP7 for a 1.125 GHz core clock
 (889 ps at SS, 0.63 V, 100 C). The manual is in doc/ (start at
 doc/index.rst), the run records in runs/.
 
-![placed bank](runs/llc_bank-place.png)
+![placed top](runs/llc_data-place.png)
 
-The placed bank: ten SRAMs along the north edge as five facing pairs, the
-logic strip along the south edge, bus pins on the east edge.
+The placed top: the four banks in the quadrants (north-west R0, north-east MY,
+south-west MX, south-east R180), the spine between them with the store pair
+at its north end, and the three mesh channels along the north edge, the
+centre and the south edge.
 
 ## State
 
-Figures come from commit 70af965 (RTL) and the runs named beside them. The
-design is not signed off: it has been taken through placement only.
+Figures come from commit 36935e5 (RTL) and c922685 (flow), and from the runs
+named beside them. The design is not signed off: both levels are placed, and
+clock trees, routing, GDS and the hand-off views are still to come.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, bank placed | 889 ps, WNS >= -45 ps at placement | WNS +2.5 ps, TNS 0 (ideal clocks, estimate) | runs/llc_bank-place.rst, run 3 |
-| Core clock at SS, top placed | 889 ps | not yet placed | |
+| Core clock at SS, bank placed | 889 ps, WNS no worse than -45 ps at placement | WNS -3.2 ps, TNS -5.0 ps, ideal clocks (estimate) | runs/llc_bank-place.rst, run 4 |
+| Core clock at SS, top placed | 889 ps, WNS no worse than -45 ps at placement | WNS -2.0 ps, TNS -2.5 ps, ideal clocks (estimate) | runs/llc_data-place.rst, run 4 |
+| Hold at FF, 8 ps uncertainty | met | not timed at FF yet | |
 | Read latency | 6 cycles, equal for every bank (7 at most) | 6 cycles on every READ of the workload | bench `test=workload` |
 | Throughput | one line in and one out every 2 cycles | 2.00 and 2.00 cycles per line | bench `test=workload` |
-| Bank cells | about 22,000 | 25,280 after synthesis, 34,377 placed | runs/synthesis-trial.rst |
-| Top cells (own) | about 16,000 | 23,873 after synthesis | flow, `make llc_data-synth` |
+| Bank cells | about 22,000 | 25,280 after synthesis, 34,344 placed | runs/synthesis-trial.rst |
+| Top cells (own) | about 16,000 | 23,873 after synthesis, 35,718 placed | runs/llc_data-place.rst |
 | SRAMs | 42 | 42 (10 per bank, 2 in the store) | RTL |
 | Bank utilisation | 52% at the start | 53% placed | runs/llc_bank-place.rst |
-| SLVT share | at most 25% per level | 1.8% of the placed bank | runs/llc_bank-place.rst |
+| SLVT share | at most 25% per level | bank 1.8%, top 0.7% (placed) | runs/*-place.rst |
 | Coverage | 90% of lines and branches | 100% and 99.7% at `llc_data` | `signoff --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 at `llc_data` | `signoff --only mutants` |
-| Hold at FF, routing, IR drop, DRC, LVS | limits in signoff/*.limits.toml | not run yet | |
+| Mutants | 26 of 30 and 14 of 20 | `llc_data` 30 and 19, `llc_bank` 28 and 20 | `signoff --only mutants` |
+| Electrical limits | Liberty and SDC | 288 `mesh_in` buffers over the 320 ps slew limit at placement | runs/llc_data-place.rst |
+| Routing, IR drop, DRC, LVS, flat timing | signoff/*.limits.toml | not run yet | signoff/pending |
 
-Closed: the specification (doc/), the RTL of both levels at full size, the
-testbench and reference model (all ten runs pass at both levels), the Murphi
-models, and the flow of the bank through placement.
+The bank is 15% and the top 49% above their planned cell counts, with nothing
+padded or cut; the top's write FIFO and return buffer (eight beats each) and
+the mesh stations account for 5,000 of its 7,053 flops.
 
-Open: the top's placement, scan stitching, clock trees, routing, GDS,
-hand-off views, and a complete `signoff run` at both levels. Items that are
-not met stand in signoff/pending.
+Closed: the specification and review table (doc/), the RTL of both levels at
+full size, the testbench and reference model (ten runs pass at both levels),
+the Murphi models, scan stitching of the bank with its flush simulation, the
+four-state reset check, and the flow of both levels through detailed
+placement with constraints by mode.
+
+Open: the top's own scan chains, clock trees, routing, GDS, hand-off views,
+flat timing, the bus table, and a complete `signoff run` at both levels.
+Every check that cannot pass yet stands in signoff/pending.
 
 ## Tools
 
@@ -56,7 +67,8 @@ place. `make model` also needs Debian's rumur.
 | `make test` | bench with mutants at both levels, the bank through global placement with its checks, the floorplan check and its bad cases, and the early sign-off of both levels |
 | `make model` | the two Murphi models (not in CI) |
 | `make llc_bank-place` | the bank through detailed placement, into build/llc_bank/ |
-| `make llc_data-place` | the top through detailed placement |
+| `make llc_data-place` | the top through detailed placement, with the bank's abstract |
+| `make scan-flush-llc_bank`, `make reset-x` | the scan flush and the four-state reset check |
 
 `build/` holds every result and is rebuilt from the committed files; make
 reruns a stage only when the content of its inputs changes.
