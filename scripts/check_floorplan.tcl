@@ -173,23 +173,30 @@ if {!$flops} {
     fault "no registers found"
 }
 
-# routing layers: the setup's top layer is the limit's, and nothing is drawn
-# above it
+# routing layers: the setup's top layer is the limit's, signals stay at or
+# below it, and supply shapes at or below the supply limit
 set limit_layer ""
+set supply_limit_layer ""
 set handle [open $limits]
 foreach line [split [read $handle] "\n"] {
     regexp {^\s*top_layer\s*=\s*"(\w+)"} $line -> limit_layer
+    regexp {^\s*top_supply_layer\s*=\s*"(\w+)"} $line -> supply_limit_layer
 }
 close $handle
+if {$supply_limit_layer eq ""} {
+    set supply_limit_layer $limit_layer
+}
 if {$max_layer ne $limit_layer} {
     fault "the flow routes up to $max_layer, the limits allow $limit_layer"
 }
 set top_level [[[ord::get_db_tech] findLayer $limit_layer] getRoutingLevel]
+set supply_level [[[ord::get_db_tech] findLayer $supply_limit_layer] getRoutingLevel]
 foreach net [$block getNets] {
+    set level [expr {[$net getSigType] in {POWER GROUND} ? $supply_level : $top_level}]
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia]} continue
-            if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+            if {[[$box getTechLayer] getRoutingLevel] > $level} {
                 fault "net [$net getName] has a shape on [[$box getTechLayer] getName]"
                 break
             }
@@ -197,9 +204,10 @@ foreach net [$block getNets] {
     }
 }
 foreach bterm [$block getBTerms] {
+    set level [expr {[$bterm getSigType] in {POWER GROUND} ? $supply_level : $top_level}]
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-            if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+            if {[[$box getTechLayer] getRoutingLevel] > $level} {
                 fault "port [$bterm getName] is on [[$box getTechLayer] getName]"
             }
         }
