@@ -55,7 +55,7 @@ Not met or not checked: the remaining 2.0 ps; 288 buffers on ``mesh_in``
 exceed the 320 ps slew limit (up to 516 ps) and 32 other nets break an
 electrical limit, with the platform's average wire RC rather than the M4 and
 M6 values; the top's own scan chains are not stitched; no clock tree, no
-timing at FF. The floorplan check fails on the top only because it does not
-yet read the top's supply layers (M8, M9). The layout picture is
+timing at FF. The floorplan check passes on the placed top once it reads the
+top's supply limit (M9) for supply shapes. The layout picture is
 llc_data-place.png: banks in the quadrants, the store pair at the north of
 the spine, the three mesh channels.
