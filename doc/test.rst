@@ -52,6 +52,19 @@ their length from the bank's report, four times a bank chain. The top's own
 flops go on the free ports 8 to 11, which by the rule above gives the core
 domain chains 8 to 10 and the ring domain chain 11.
 
+On the placed top of commit c922685 the chains are:
+
+=====  ======  ============  ===========================================
+Chain  Length  Clock         Flops
+=====  ======  ============  ===========================================
+0-7    1,740   ``clk``       bank chain k of ``u_bank0`` to ``u_bank3``
+                             (1,744 on chain 6)
+8-10   2,295   ``clk``       the top's core domain, 3.8 to 4.2 mm of wire
+11     169     ``ring_clk``  the ring domain, 686 um of wire
+=====  ======  ============  ===========================================
+
+A flush through all twelve chains (20,978 flops) passed there.
+
 Shift simulation
 ----------------
 
