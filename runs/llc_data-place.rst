@@ -54,8 +54,9 @@ and macros). The cell mix is 25,944 RVT, 9,517 LVT and 251 SLVT (0.7%).
 Not met or not checked: the remaining 2.0 ps; 288 buffers on ``mesh_in``
 exceed the 320 ps slew limit (up to 516 ps) and 32 other nets break an
 electrical limit, with the platform's average wire RC rather than the M4 and
-M6 values; the top's own scan chains are not stitched; no clock tree, no
-timing at FF. The floorplan check passes on the placed top once it reads the
+M6 values; no clock tree, no timing at FF. The chains were stitched on this
+placement afterwards (``make llc_data-stitch``, twelve chains) and a flush
+through all of them passed (``make scan-flush-llc_data``). The floorplan check passes on the placed top once it reads the
 top's supply limit (M9) for supply shapes. The layout picture is
 llc_data-place.png: banks in the quadrants, the store pair at the north of
 the spine, the three mesh channels.

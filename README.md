@@ -44,13 +44,15 @@ the mesh stations account for 5,000 of its 7,053 flops.
 
 Closed: the specification and review table (doc/), the RTL of both levels at
 full size, the testbench and reference model (ten runs pass at both levels),
-the Murphi models, scan stitching of the bank with its flush simulation, the
-four-state reset check, and the flow of both levels through detailed
-placement with constraints by mode.
+the Murphi models, the four-state reset check, and the flow of both levels
+through detailed placement with constraints by mode, scan chains stitched by
+location (a flush through all twelve chains of the top passes).
 
-Open: the top's own scan chains, clock trees, routing, GDS, hand-off views,
-flat timing, the bus table, and a complete `signoff run` at both levels.
-Every check that cannot pass yet stands in signoff/pending.
+Open: clock trees, routing, GDS and hand-off views in the flow of record (a
+first routed bank had no router marker but timed its SRAMs without
+parasitics, see doc/backend.rst), flat timing, the bus table, and a complete
+`signoff run` at both levels. Every check that cannot pass yet stands in
+signoff/pending.
 
 ## Tools
 
