@@ -1,8 +1,8 @@
 Runs
 ====
 
-One row for each run that decided something. Slacks are at SS on ideal
-clocks unless a record says otherwise, and rest on the SRAMs' typical-only
+One row for each run that decided something. Slacks are at SS (hold at FF
+once a tree is built) on ideal clocks unless a record says otherwise, and rest on the SRAMs' typical-only
 views, so they are estimates. Overflow and DRC count stay empty until
 routing.
 
@@ -15,6 +15,8 @@ llc_bank-place, run 1      placement     (a)      -72.9     -9,624    36.2      
 llc_bank-place, run 2      placement     95889fb  -18.3     -23.8     34.7                         15,841      beat mux behind the read register
 llc_bank-place, run 3      placement     70af965  +2.5      0         34.1                         15,830      met, 34,377 cells
 llc_bank-place, run 4      placement     70af965  -3.2      -5.0      32.8                         15,826      M6 tracks moved, 34,344 cells
+llc_bank-route, pass 1     final         36935e5  -134.9    -64,969   1.8        0         0      15,948      SRAM clock nets lost parasitics
+llc_bank-route, pass 2     final         36935e5  -18.3     -106.8    1.8        0         0      15,948      routed clean, FF hold met
 llc_data-place, run 2      placement     50c60b2  -241.1    -8,852    51.4                         127,402     issue decision into the lists
 llc_data-place, run 3      placement     36935e5  -207.4    -5,499    50.8                         127,402     legalisation moved cells 54 um
 llc_data-place, run 4      placement     36935e5  -2.0      -2.5      49.9                         127,402     35,718 instances

@@ -15,6 +15,8 @@ model = ["macros/fakeram7_64x256.v"]
 
 [files]
 synth = "build/llc_bank/1_synth.v"
+odb = "build/llc_bank/12_final.odb"
+gds = "build/llc_bank/12_final.gds"
 
 [[mode]]
 name = "func"

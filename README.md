@@ -17,15 +17,18 @@ centre and the south edge.
 
 ## State
 
-Figures come from commit 36935e5 (RTL) and c922685 (flow), and from the runs
-named beside them. The design is not signed off: both levels are placed, and
-clock trees, routing, GDS and the hand-off views are still to come.
+Figures come from commit 36935e5 (RTL), c922685 (flow through placement) and
+2177e28 (clock tree to GDS), and from the runs named beside them. The design
+is not signed off: the bank is routed with a GDS and its views, 18 ps short of
+setup; the top is placed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, bank placed | 889 ps, WNS no worse than -45 ps at placement | WNS -3.2 ps, TNS -5.0 ps, ideal clocks (estimate) | runs/llc_bank-place.rst, run 4 |
+| Core clock at SS, bank routed | 889 ps, setup at SS and hold at FF met | setup -18.3 ps on 16 endpoints (TNS -109 ps), hold +0.2 ps, extracted (estimate) | runs/llc_bank-route.rst, pass 2, sign-off slack check |
+| Bank layout | no router marker, open or short; legal placement; grid | all met on the routed bank | sign-off placement, macros, grid, routing checks |
 | Core clock at SS, top placed | 889 ps, WNS no worse than -45 ps at placement | WNS -2.0 ps, TNS -2.5 ps, ideal clocks (estimate) | runs/llc_data-place.rst, run 4 |
-| Hold at FF, 8 ps uncertainty | met | not timed at FF yet | |
+| Hold at FF, 8 ps uncertainty | met | bank routed +0.2 ps; top not timed at FF yet | runs/llc_bank-route.rst |
 | Read latency | 6 cycles, equal for every bank (7 at most) | 6 cycles on every READ of the workload | bench `test=workload` |
 | Throughput | one line in and one out every 2 cycles | 2.00 and 2.00 cycles per line | bench `test=workload` |
 | Bank cells | about 22,000 | 25,280 after synthesis, 34,344 placed | runs/synthesis-trial.rst |
@@ -48,11 +51,10 @@ the Murphi models, the four-state reset check, and the flow of both levels
 through detailed placement with constraints by mode, scan chains stitched by
 location (a flush through all twelve chains of the top passes).
 
-Open: clock trees, routing, GDS and hand-off views in the flow of record (a
-first routed bank had no router marker but timed its SRAMs without
-parasitics, see doc/backend.rst), flat timing, the bus table, and a complete
-`signoff run` at both levels. Every check that cannot pass yet stands in
-signoff/pending.
+Open: the bank's last 18.3 ps of setup and eleven slew faults, the top's
+clock tree and routing, the top's use of the routed bank's views, flat
+timing, the bus table, and a complete `signoff run` at both levels. Every
+check that cannot pass yet stands in signoff/pending.
 
 ## Tools
 
@@ -69,6 +71,7 @@ place. `make model` also needs Debian's rumur.
 | `make test` | bench with mutants at both levels, the bank through global placement with its checks, the floorplan check and its bad cases, and the early sign-off of both levels |
 | `make model` | the two Murphi models (not in CI) |
 | `make llc_bank-place` | the bank through detailed placement, into build/llc_bank/ |
+| `make llc_bank-final llc_bank-views` | the bank's clock tree, routing, GDS and views (about 1.5 hours) |
 | `make llc_data-place` | the top through detailed placement, with the bank's abstract |
 | `make scan-flush-llc_bank`, `make reset-x` | the scan flush and the four-state reset check |
 
