@@ -3,7 +3,8 @@ Design review
 
 The design was reviewed from the requirements and its first specification by
 working concrete cases through it. Rows DR-1 to DR-14 are the faults of that
-first version, and rows DR-15 to DR-20 were found on a second reading. Each
+first version, and rows DR-15 to DR-20 were found on a second reading. DR-21
+was found by the four-state reset check and DR-22 by the top's clock tree. Each
 fix is part of the Interface and Microarchitecture chapters. The last column
 names the testbench run, the Murphi model or the flow run that must show the
 case handled, and "open" where nothing covers it yet.
@@ -210,3 +211,15 @@ case handled, and "open" where nothing covers it yet.
      - The interface asks for both resets at power-up, with ``rst_n`` held low
        until ``ring_rst_n`` has been low for four ring cycles.
      - ``make reset-x``
+   * - DR-22
+     - high
+     - With the top's clock tree built, the write FIFO's entry gates missed
+       setup by up to 262 ps, because their enable passed through
+       ``wr_valid`` (400 ps of input budget) and a gate is clocked ahead of
+       its registers by its own branch of the tree. The read output
+       register's gate missed by 73 ps through ``rd_ready`` in the same way.
+     - The FIFO entry at the write pointer is clocked while ``wr_ready`` is
+       high and keeps the beat of the cycle with ``wr_valid``, so its gate
+       enable comes from registers. The read output register loads through a
+       mux and has no gate. Port behaviour is unchanged.
+     - ``test=random``, ``test=workload``, the top's clock-tree stage

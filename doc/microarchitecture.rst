@@ -246,6 +246,13 @@ four banks, with a valid bit per bank and the beat number, and the bank takes
 the beat into its write buffer at the edges that end D+2 and D+3. ``wr_ready``
 is a register output, high when the FIFO can take a beat in the next cycle.
 
+Each FIFO entry sits behind its own clock gate. The entry at the write
+pointer is clocked in every cycle while ``wr_ready`` is high and keeps the
+beat of the cycle with ``wr_valid``, because the pointer then moves on. The
+gate's enable therefore comes from registers only. ``wr_valid`` arrives
+400 ps into the cycle, and an enable through it missed the gate's setup by
+262 ps once the gate's own branch of the tree was built.
+
 Return path
 -----------
 
@@ -253,7 +260,10 @@ The four banks' read buses meet in the return mux at the spine centre, which
 feeds the output register at the south edge directly. Behind the output
 register an eight-beat return buffer absorbs ``rd_ready`` low. A beat goes into
 the output register when it is empty or being emptied and the buffer is empty,
-and otherwise into the buffer. Dispatch holds one return credit per beat of
+and otherwise into the buffer. The output register loads through a mux
+and has no clock gate, because ``rd_ready`` arrives too late in the cycle
+for a gate's enable. The buffer's entries are gated on registers only, like
+the write FIFO's. Dispatch holds one return credit per beat of
 room (nine in all) and takes two for every first issue of a READ or EVICT.
 A credit comes back two cycles after its beat leaves the output register.
 The tag of each READ and EVICT follows it in a delay line from the issue

@@ -32,7 +32,7 @@ module llc_read_output (
     wire [WIDTH-1:0] incoming;
     wire [WIDTH-1:0] buffer_head;
     wire [WIDTH*8-1:0] entries;
-    wire             out_clock;
+    wire             out_load;
 
     assign incoming = {beat_tag, beat_status, beat_data};
     assign leave = out_valid & rd_ready;
@@ -82,16 +82,14 @@ module llc_read_output (
         end
     end
 
-    // output register
-    llc_clock_gate u_out_gate (
-        .clk         (clk),
-        .enable      (out_free & (beat_expected | ~buffer_empty)),
-        .test_enable (scan_en),
-        .gated_clk   (out_clock)
-    );
+    // Output register, loaded through a mux rather than a clock gate, because
+    // rd_ready arrives too late in the cycle for a gate's enable.
+    assign out_load = out_free & (beat_expected | ~buffer_empty);
 
-    always @(posedge out_clock) begin
-        out_beat <= buffer_empty ? incoming : buffer_head;
+    always @(posedge clk) begin
+        if (out_load) begin
+            out_beat <= buffer_empty ? incoming : buffer_head;
+        end
     end
 
     always @(posedge clk) begin

@@ -26,7 +26,9 @@ module llc_write_fifo (
     assign push = wr_valid & wr_ready;
     assign count_next = count + {3'd0, push} - {3'd0, pull};
 
-    // entries, each behind its own clock gate
+    // Entries, each behind its own clock gate. The entry at the write pointer
+    // takes every beat while the FIFO has room and is kept only on push, so
+    // that the gate's enable comes from registers and not from wr_valid.
     genvar e;
 
     generate
@@ -36,7 +38,7 @@ module llc_write_fifo (
 
             llc_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (push & write_pointer == e),
+                .enable      (ready & write_pointer == e),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clock)
             );
