@@ -24,8 +24,14 @@ between the clock domains: one chain each, then every further chain to the
 domain whose chains are longest. Within a domain the flops are cut into bands
 of equal count parallel to the edge that holds the scan ports. Each chain is
 a loop through its band, out along the far half and back along the near half,
-so that both of its ends lie near its ports. Each half is walked in strips
-2 um wide across the band, in alternate directions. A band is given to the
+so that both of its ends lie near its ports. Within each half the flops
+behind one clock gate are linked together, gate after gate in the order of
+their mean position along the walk, and each group is walked in strips 2 um
+wide across the band, in alternate directions. The tree balances each
+gate's branch against the free registers only on average, so neighbours on
+different branches were up to 90 ps apart at FF, and a chain that went
+straight across the gated write FIFO entries of the top missed hold in shift
+on 3,126 links. A band is given to the
 port nearest it. Where the last flop of a chain would be the first stage of
 a synchronizer (``stage1`` of ``llc_sync``), the nearest flop before it takes
 its place, so that no scan port loads that stage.
@@ -43,7 +49,8 @@ Chain  Flops   Clock     Contents
 The bank holds 3,481 flops. Its scan ports lie on the east edge, so the bands
 run east to west. The chain report gives for each chain its length, clock,
 estimated wire length (Manhattan, between cell centres) and first and last
-flop. On the current bank placement each chain has 870 to 1,130 um of wire.
+flop. On the placed bank each chain has 0.9 to 3.3 mm
+of wire, against 0.9 to 1.1 mm before the chains were grouped by gate.
 
 At the top, chains 0 to 7 are already wired through the four banks in the
 RTL (``scan_in[k]`` into ``u_bank0``, through ``u_bank1`` and ``u_bank2``, out of
@@ -52,18 +59,19 @@ their length from the bank's report, four times a bank chain. The top's own
 flops go on the free ports 8 to 11, which by the rule above gives the core
 domain chains 8 to 10 and the ring domain chain 11.
 
-On the placed top of commit c922685 the chains are:
+On the placed top the chains are:
 
 =====  ======  ============  ===========================================
 Chain  Length  Clock         Flops
 =====  ======  ============  ===========================================
 0-7    1,740   ``clk``       bank chain k of ``u_bank0`` to ``u_bank3``
                              (1,744 on chain 6)
-8-10   2,295   ``clk``       the top's core domain, 3.8 to 4.2 mm of wire
-11     169     ``ring_clk``  the ring domain, 686 um of wire
+8-10   2,295   ``clk``       the top's core domain, 13 to 19 mm of wire
+11     169     ``ring_clk``  the ring domain, 694 um of wire
 =====  ======  ============  ===========================================
 
-A flush through all twelve chains (20,978 flops) passed there.
+A flush through all twelve chains (20,978 flops) passed there, and one
+through the bank's eight chains (3,481 flops).
 
 Shift simulation
 ----------------

@@ -46,7 +46,8 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    dict lappend domains [clock_port [[$inst findITerm CLK] getNet]] [list $inst $x $y]
+    set clock_net [[$inst findITerm CLK] getNet]
+    dict lappend domains [clock_port $clock_net] [list $inst $x $y [$clock_net getName]]
     incr flop_count
 }
 
@@ -139,6 +140,29 @@ proc lane_order {flops along across direction strip_width} {
     return $result
 }
 
+# Registers behind one clock gate are chained together, because the tree
+# balances each gate's branch only on average and neighbours on different
+# branches were up to 90 ps apart, a hold miss on every such link in shift.
+proc gate_order {flops along across direction strip_width} {
+    set groups [dict create]
+    foreach flop $flops {
+        dict lappend groups [lindex $flop 3] $flop
+    }
+    set keyed {}
+    dict for {net members} $groups {
+        set total 0
+        foreach flop $members {
+            incr total [lindex $flop $along]
+        }
+        lappend keyed [list [expr {$direction * $total / [llength $members]}] $members]
+    }
+    set result {}
+    foreach item [lsort -integer -index 0 $keyed] {
+        lappend result {*}[lane_order [lindex $item 1] $along $across $direction $strip_width]
+    }
+    return $result
+}
+
 proc is_first_stage {inst} {
     regexp {(^|\.)stage1(\\\[\d+\\\])?(\$|$)} [$inst getName]
 }
@@ -177,8 +201,8 @@ foreach clock [lsort -command {apply {{a b} {
         set start $end
         set half [expr {[llength $members] / 2}]
         set chain [concat \
-            [lane_order [lrange $members $half end] $along $across $outward $strip_width] \
-            [lane_order [lrange $members 0 [expr {$half - 1}]] $along $across [expr {-$outward}] $strip_width]]
+            [gate_order [lrange $members $half end] $along $across $outward $strip_width] \
+            [gate_order [lrange $members 0 [expr {$half - 1}]] $along $across [expr {-$outward}] $strip_width]]
 
         # a synchronizer's first stage never drives a scan port
         set last [expr {[llength $chain] - 1}]
