@@ -1,13 +1,16 @@
 Clock tree, routing and finishing
 =================================
 
-The bank is taken from its stitched, placed database to GDS and to the views
-that the top reads. Each stage is one OpenROAD script that reads the
-database of the stage before and saves its own in ``build/llc_bank/``.
-Every stage after the tree loads the SS and FF Liberty (the SRAMs' views in
-both) as two corners of one session, so that one repair sees setup at SS
-and hold at FF. The SRAM views are typical only and carry the 10% derate of
-the functional constraints at both corners.
+Each level is taken from its stitched, placed database to GDS and to its
+hand-off views, the bank first, because the top reads the bank's views.
+Each stage is one OpenROAD script that reads the database of the stage
+before and saves its own in ``build/NAME/``. Every stage after the tree
+loads the SS and FF Liberty (the SRAMs' and the bank's views in both) as two
+corners of one session, so that one repair sees setup at SS and hold at FF.
+The SRAM views are typical only and carry the 10% derate of the functional
+constraints at both corners. The shared steps (loading both corners,
+reading the constraints with the tree built, extraction and the stage
+summary) are procedures in ``flow/backend.tcl``.
 
 Stages
 ------
@@ -15,20 +18,20 @@ Stages
 =====  ===============  ==================  ========================================================
 Stage  Script           Output              Work
 =====  ===============  ==================  ========================================================
-9      ``cts.tcl``      ``9_cts.odb``       register tree, SRAM branch, constraints again, setup and
-                                            hold repair, detailed placement
+9      ``cts.tcl``      ``9_cts.odb``       register tree, clock gates, SRAM branch, constraints
+                                            again, setup and hold repair, detailed placement
 10     ``groute.tcl``   ``10_groute.odb``   pin access, global route, electrical, setup and hold
                                             repair on the routed wires, incremental route
-11     ``droute.tcl``   ``11_droute.odb``   detailed route, eight threads
+11     ``droute.tcl``   ``11_droute.odb``   detailed route on eight threads, extraction
+11     ``eco.tcl``      ``11_eco.odb``      repair on the extracted wires, detailed route of the
+                                            changed nets
 12     ``finish.tcl``   ``12_final.odb``    fill, netlist, DEF, extraction, SPEF, SDC, picture, GDS
 -      ``views.tcl``    ``views/``          abstract LEF and one Liberty model per corner
 =====  ===============  ==================  ========================================================
 
-The first stage reads ``BACKEND_INPUT``, which is ``8_stitch.odb`` unless it
-is given on the command line (``make llc_bank-cts
-BACKEND_INPUT=path/to/placed.odb``). Each stage writes its figures to
-``reports/STAGE.txt``: setup WNS and TNS at SS, hold WNS at FF and the
-instance count, and at detailed route the router's marker count.
+Each stage writes its figures to ``reports/STAGE.txt``: setup WNS and TNS at
+SS, hold WNS at FF and the instance count, and after routing the router's
+marker count and the number of nets without a wire.
 
 ============================  ==========================================
 Target                        Runs
@@ -36,14 +39,18 @@ Target                        Runs
 ``make llc_bank-cts``         stage 9
 ``make llc_bank-groute``      stages 9 and 10
 ``make llc_bank-route``       stages 9 to 11
+``make llc_bank-eco``         stages 9 to the ECO
 ``make llc_bank-final``       stages 9 to 12
 ``make llc_bank-views``       the views of the final database
+``make bumps``                the top's supply sources for sign-off
 ============================  ==========================================
 
-As in the placement flow, a stage reruns only when the content of one of its
-inputs changes (script, setup, constraints, the shared flow files or the
-database before it), and every run uses four threads except detailed
-routing, which uses eight.
+The same targets exist for ``llc_data``. Its tree and routes depend on the
+bank's abstract LEF, and its ECO, GDS and views also on the bank's timing
+views and GDS, so a bank that changes only in timing reruns only those
+stages of the top. As in the placement flow, a stage reruns only when the
+content of one of its inputs changes, and every run uses four threads
+except detailed routing, which uses eight.
 
 Clock tree
 ----------
@@ -57,20 +64,35 @@ resistive.
 
 The SRAMs are taken off the clock net before the tree is built, because the
 tree builder puts them on a macro tree of their own that is clocked well
-ahead of the registers. Their clock pins all lie on the north edge of the
-bank, about 85 um from the logic strip and up to 110 um from the nearest
+ahead of the registers. In the bank their clock pins all lie on the north
+edge, about 85 um from the logic strip and up to 110 um from the nearest
 leaf of the register tree, so a pin hung straight on a leaf was clocked 60
 to 130 ps after the registers. Instead, each facing pair gets a buffer
-beside its pins, and the five pair buffers are driven by one buffer at the
-mouth of the middle channel. That buffer taps the ungated register tree,
-first just above the nearest leaf, and climbs one level at a time until the
-latest SRAM clock is no later than the registers' median, or the tree's
-root is reached. An early SRAM clock is the better error, because the
-SRAMs need about 50 ps of hold at every input and their write data has
-setup to spare. The log lists every tap tried.
+beside its pins, and the pair buffers are driven by one buffer at the mouth
+of the middle channel (in the top, between the two store SRAMs). The branch's
+own delay is measured from the nearest leaf. The root buffer is then moved
+to the net of the ungated register tree that clocks the latest SRAM as
+late as possible but no later than the registers' median, or to the
+earliest net if none is early enough. An early SRAM clock is the better
+error, because the SRAMs need about 50 ps of hold at every input. The log
+gives the tap and the arrivals before and after. In the bank no net is
+early enough, and the branch hangs on the clock input buffer (latest SRAM
+324 ps against a median of 311 ps at placement). In the top the store SRAMs
+are clocked at 561 ps against 563 ps.
 
-The write buffer and delta registers sit behind their clock gates, and the
-tree builder gives each gated net its own tree below the gate.
+The tree builder hangs each clock gate on a leaf and builds the gate's own
+tree below it, which clocked the gated registers up to 190 ps after the
+free ones. After the tree is built, each gate's clock pin climbs the tree
+that feeds it, one buffer at a time, until its registers' mean arrival is
+nearest to the median of the free registers, within 10 ps. The log lists
+each gate's figures. Buffers that the climb leaves without a load are
+removed. The mean is matched, not each register, so scan chains keep the
+registers of one gate together (``doc/test.rst``).
+
+The top's four banks stay on the clock net. The tree builder reads their
+insertion delay from the bank's timing views (235 to 308 ps at SS) and
+delays the register tree with a chain of buffers, so that the top's
+registers are clocked with the banks' registers.
 
 Timing repair
 -------------
@@ -82,7 +104,11 @@ registers' mean clock arrival on the built tree. Setup is then repaired,
 and hold after it with a margin of 10 ps. The margin covers the 4 to 6 ps
 by which hold inside a bank reads worse in flat timing of the slice than in
 the bank alone. The scan enable is left free, as in placement, so that
-shift paths get hold repair too.
+shift paths get hold repair too. Its own setup and that of every scan
+input pin are left out of the flow's repair. They belong to shift mode,
+where the period is 10 ns, and in the functional constraints the scan
+enable's paths into the ring domain would otherwise be held to the ring's
+bounded crossing delay. Sign-off reads the constraints as written.
 
 The tree's placement estimate misses the detours of long nets, and on the
 first global route the worst paths were high-fanout control nets whose
@@ -91,11 +117,24 @@ therefore repairs again on the routed wires: electrical repair, then setup
 and hold with the same margin, each followed by detailed placement and an
 incremental route.
 
+ECO
+---
+
+The ECO stage repairs the routed block on the parasitics extracted at the
+end of detailed routing, as sign-off reads them. It fixes slew first, then
+setup at SS with a margin of 5 ps and hold at FF with a margin of 8 ps.
+Every cell that existed before is locked while the new and resized cells
+are legalized. Each net whose pins changed, or that touches a new, moved or
+resized cell, loses its wires and is routed again, after an incremental
+global route. Nets are extracted again once the database is saved. The
+stage fails if the router leaves a marker or a net without a wire.
+
 Routing
 -------
 
-Signals use M2 to M6 and the clock M4 to M6. Nothing is routed above M6,
-where the bank's power straps are its supply pins. The global router keeps
+In the bank, signals use M2 to M6 and the clock M4 to M6. Nothing is routed
+above M6, where the bank's power straps are its supply pins. The top routes
+signals on M2 to M7 over its M7 to M9 grid. The global router keeps
 the platform's layer adjustment of 0.25. Detailed routing starts only from a
 global route with no overflow, and it stops after 20 passes, so a block that
 is not converging fails with its markers in ``reports/drc_11_droute.rpt``
@@ -113,7 +152,19 @@ flow's merge script, from a copy of the platform's technology file whose
 LEF paths are absolute. KLayout resolves relative paths from the DEF's
 folder, and a GDS streamed without its LEFs loses its vias with only a
 warning. The standard cells stay instances of their own GDS cells. The
-fakeram models ship no layout, so their cells stay empty.
+fakeram models ship no layout, so their cells stay empty. The top's GDS
+takes in the bank's GDS, which lies beside its LEF in the bank's views.
+
+Supply sources
+--------------
+
+The top is fed from flip-chip bumps. ``make bumps`` writes
+``signoff/llc_data.bumps.toml`` from the top's grid with
+``scripts/bump_sources.tcl``: each rail's bumps stand 50 um apart, the VSS
+bumps half a pitch from the VDD bumps in both directions, and each bump is
+three source points on the M9 strap of its net under the 16 um pad. The
+file is generated and committed, and the top's sign-off configuration
+includes it.
 
 Views
 -----

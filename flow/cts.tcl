@@ -1,20 +1,10 @@
-source flow/common.tcl
+source flow/backend.tcl
 
-# both corners, so that one repair sees setup at SS and hold at FF
-read_views
-define_corners SS FF
-foreach corner {SS FF} {
-    set blocks [expr {[dict exists $block_libs $corner] ? [dict get $block_libs $corner] : {}}]
-    foreach lib [concat [cell_libs $corner] [macro_libs $macros] $blocks] {
-        read_liberty -corner $corner $lib
-    }
-}
-read_db $::env(INPUT)
-set_dont_use $dont_use
+load_corners $::env(INPUT)
 set block [ord::get_db_block]
 
 read_constraints
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
 # The tree is estimated on M5, where it is routed, and not with the
@@ -25,10 +15,11 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # far ahead of the flops. Their clock pins are taken off the net here and
-# hung on the register tree once it is built.
+# hung on the register tree once it is built. Partitions stay on the net, and
+# the tree builder takes their insertion delay from their timing views.
 set ram_clocks {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] getName] ni $macros} continue
     set pin [$inst findITerm clk]
     lappend ram_clocks $pin [$pin getNet]
     $pin disconnect
@@ -43,9 +34,10 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
 # nearest leaf of the register tree, and fed from a leaf they were clocked 60
 # to 130 ps after the registers. They get a branch of their own instead: a
 # buffer for each facing pair beside its pins, driven by one buffer at the
-# mouth of the middle channel, which taps the ungated register tree. The tap
-# climbs the tree until the SRAMs are clocked no later than the registers'
-# median, since an early SRAM clock also covers the SRAMs' 50 ps of hold.
+# mouth of the middle channel, which taps the ungated register tree. The
+# SRAMs are clocked as late as the tree allows but no later than the
+# registers' median, since an early SRAM clock also covers the SRAMs' 50 ps
+# of hold.
 proc driver_of {net} {
     foreach term [$net getITerms] {
         if {[$term getIoType] eq "OUTPUT"} {
@@ -67,6 +59,13 @@ proc ancestors {net} {
     return $chain
 }
 
+proc root_of {net} {
+    while {[set inst [driver_of $net]] ne ""} {
+        set net [[$inst findITerm A] getNet]
+    }
+    return $net
+}
+
 # The net must not share its buffer's name: the SPEF reader takes the net's
 # nodes (NAME:1) for pins of the instance and drops the net's parasitics.
 proc add_clock_buffer {name x y} {
@@ -78,6 +77,89 @@ proc add_clock_buffer {name x y} {
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     return $buffer
+}
+
+# The tree builder hangs each clock gate on a leaf and builds the gate's own
+# branch below it, so gated registers were clocked up to 190 ps after the
+# free ones. Each gate's clock pin instead climbs the tree that feeds it,
+# one buffer at a time, until its registers' mean arrival is nearest to the
+# free registers' median.
+set_propagated_clock [all_clocks]
+set gated [dict create]
+set free_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set term [sta::sta_to_db_pin $pin]
+    if {[[[$term getInst] getMaster] isBlock]} continue
+    set net [$term getNet]
+    set gate ""
+    while {[set inst [driver_of $net]] ne ""} {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set gate $inst
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    if {$gate eq ""} {
+        lappend free_pins $pin
+    } else {
+        dict lappend gated $gate $pin
+    }
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+set tolerance 10.0
+set climbing [dict keys $gated]
+set offsets [dict create]
+while {[llength $climbing]} {
+    estimate_parasitics -placement
+    set arrivals [lsort -real [lmap pin $free_pins { get_property $pin arrival_max_rise }]]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    set still {}
+    foreach gate $climbing {
+        set offset [expr {[mean_arrival [dict get $gated $gate]] - $median}]
+        set clock_pin [$gate findITerm CLK]
+        if {[dict exists $offsets $gate] && abs($offset) > abs([dict get $offsets $gate])} {
+            set lower [dict get $offsets ${gate},net]
+            $clock_pin disconnect
+            $clock_pin connect $lower
+            continue
+        }
+        dict set offsets $gate $offset
+        set chain [ancestors [$clock_pin getNet]]
+        if {$offset < $tolerance || [llength $chain] < 2} continue
+        dict set offsets ${gate},net [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect [lindex $chain 1]
+        lappend still $gate
+    }
+    set climbing $still
+}
+estimate_parasitics -placement
+foreach gate [dict keys $gated] {
+    puts [format "clock gate %s: %d registers, mean arrival %.1f ps, free registers' median %.1f ps" \
+        [$gate getName] [llength [dict get $gated $gate]] [mean_arrival [dict get $gated $gate]] $median]
+}
+
+# buffers that the climb left without a load
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $clock_buffer} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
 }
 
 # pairs: pins less than 25 um apart share a buffer
@@ -99,12 +181,14 @@ foreach {pin net} $ram_clocks {
     }
 }
 
+# leaves of the SRAMs' own clock, ungated
+set ram_root [root_of [lindex $ram_clocks 1]]
 set leaves {}
 set register_y 0
 foreach inst [$block getInsts] {
     if {![string match clkbuf_leaf* [$inst getName]]} continue
     set chain [ancestors [[$inst findITerm A] getNet]]
-    if {[llength $chain]} {
+    if {[llength $chain] && [root_of [lindex $chain 0]] eq $ram_root} {
         lappend leaves $inst $chain
         set register_y [expr {$register_y + [lindex [$inst getLocation] 1]}]
     }
@@ -135,17 +219,18 @@ if {[llength $pairs]} {
         set distance [expr {abs($leaf_x - $ram_x) + abs($leaf_y - $ram_y)}]
         if {$best eq "" || $distance < $best} {
             set best $distance
-            set feeds $chain
+            set first_tap [[$leaf findITerm Y] getNet]
         }
     }
-    [$root findITerm A] connect [lindex $feeds 0]
+    [$root findITerm A] connect $first_tap
 
     set_propagated_clock [all_clocks]
     set ram_names {}
     foreach {pin net} $ram_clocks {
         lappend ram_names [get_full_name [get_pins -of_objects [get_cells [[$pin getInst] getName]] -filter "name == clk"]]
     }
-    for {set level 1} {1} {incr level} {
+    proc ram_timing {} {
+        global root ram_names
         estimate_parasitics -placement
         set registers {}
         foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -158,18 +243,46 @@ if {[llength $pairs]} {
         set latest [tcl::mathfunc::max {*}[lmap name $ram_names { get_property [get_pins $name] arrival_max_rise }]]
         puts [format "sram clock tap %s: latest sram %.1f ps, registers' median %.1f ps" \
             [[[$root findITerm A] getNet] getName] $latest $median]
-        if {$latest <= $median || $level >= [llength $feeds]} break
-        [$root findITerm A] disconnect
-        [$root findITerm A] connect [lindex $feeds $level]
+        list $latest $median [get_property [get_pins [$root getName]/A] arrival_max_rise]
     }
+
+    # The branch's own delay is measured from the nearest leaf. The tap is
+    # then the net of the ungated tree that clocks the latest SRAM closest to
+    # the registers' median without passing it, or the earliest net if none
+    # is early enough.
+    lassign [ram_timing] latest median tap_arrival
+    set target [expr {$median - ($latest - $tap_arrival)}]
+    set taps [dict create]
+    foreach {leaf chain} $leaves {
+        foreach net [concat [list [[$leaf findITerm Y] getNet]] $chain] {
+            set arrival [get_property [get_pins [[driver_of $net] getName]/Y] arrival_max_rise]
+            dict set taps $net $arrival
+        }
+    }
+    set chosen ""
+    dict for {net arrival} $taps {
+        if {$arrival <= $target && ($chosen eq "" || $arrival > $chosen_arrival)} {
+            set chosen $net
+            set chosen_arrival $arrival
+        }
+    }
+    if {$chosen eq ""} {
+        dict for {net arrival} $taps {
+            if {$chosen eq "" || $arrival < $chosen_arrival} {
+                set chosen $net
+                set chosen_arrival $arrival
+            }
+        }
+    }
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $chosen
+    ram_timing
 }
 global_connect
 
 # Constraints again with the tree built: the port budgets now count from the
 # registers' mean clock arrival, and clocks propagate.
-set ::clock_tree_built 1
-read_constraints
-unset_case_analysis [get_ports scan_en]
+read_stage_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
@@ -192,12 +305,7 @@ check_supplies
 
 # summary
 estimate_parasitics -placement
-set summary [open $reports/9_cts.txt w]
-puts $summary [format "%-20s %10.1f" "setup wns SS (ps)" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]]
-puts $summary [format "%-20s %10.1f" "setup tns SS (ps)" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene SS] max]]]
-puts $summary [format "%-20s %10.1f" "hold wns FF (ps)" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]]]
-puts $summary [format "%-20s %10d" "instances" [llength [$block getInsts]]]
-close $summary
+write_summary 9_cts
 report_design_area
 report_checks -path_delay max -scenes SS -format full_clock_expanded -digits 1 > $reports/path_9_cts_setup.txt
 report_checks -path_delay min -scenes FF -format full_clock_expanded -digits 1 > $reports/path_9_cts_hold.txt

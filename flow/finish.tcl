@@ -1,14 +1,6 @@
-source flow/common.tcl
+source flow/backend.tcl
 
-read_views
-define_corners SS FF
-foreach corner {SS FF} {
-    set blocks [expr {[dict exists $block_libs $corner] ? [dict get $block_libs $corner] : {}}]
-    foreach lib [concat [cell_libs $corner] [macro_libs $macros] $blocks] {
-        read_liberty -corner $corner $lib
-    }
-}
-read_db $out_dir/11_droute.odb
+load_corners $out_dir/11_eco.odb
 set block [ord::get_db_block]
 
 # Fill without decaps: a decap placed after routing can break the spacing to
@@ -32,25 +24,15 @@ set physical [lsort -unique [lmap inst [$block getInsts] {
 write_verilog -remove_cells $physical $out_dir/12_final.v
 write_def $out_dir/12_final.def
 
-# parasitics; the kit has one set of extraction rules for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/12_final.spef
-foreach corner {SS FF} {
-    read_spef -corner $corner $out_dir/12_final.spef
-}
-
+# parasitics
+extract $out_dir/12_final.spef
 set ::clock_tree_built 1
 read_constraints
 write_sdc -no_timestamp $out_dir/12_final.sdc
 
 # summary
 set reports $out_dir/reports
-set summary [open $reports/12_final.txt w]
-puts $summary [format "%-20s %10.1f" "setup wns SS (ps)" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]]
-puts $summary [format "%-20s %10.1f" "setup tns SS (ps)" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene SS] max]]]
-puts $summary [format "%-20s %10.1f" "hold wns FF (ps)" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]]]
-close $summary
+write_summary 12_final
 report_design_area
 report_clock_skew -setup > $reports/clock_skew_12_final.txt
 report_clock_latency > $reports/clock_latency_12_final.txt
@@ -78,6 +60,9 @@ close $handle
 
 # The fakeram models ship no layout, so their cells stay empty in the GDS.
 set cell_gds [lmap vt $vt_list { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
+foreach lef $block_lefs {
+    lappend cell_gds [file rootname $lef].gds
+}
 set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
 exec klayout -zz -rd design_name=$top \
     -rd in_def=[file normalize $out_dir/12_final.def] \

@@ -1,20 +1,9 @@
-source flow/common.tcl
+source flow/backend.tcl
 
-read_views
-define_corners SS FF
-foreach corner {SS FF} {
-    set blocks [expr {[dict exists $block_libs $corner] ? [dict get $block_libs $corner] : {}}]
-    foreach lib [concat [cell_libs $corner] [macro_libs $macros] $blocks] {
-        read_liberty -corner $corner $lib
-    }
-}
-read_db $out_dir/9_cts.odb
-set_dont_use $dont_use
+load_corners $out_dir/9_cts.odb
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-read_constraints
-unset_case_analysis [get_ports scan_en]
+read_stage_constraints
 
 # routing resources
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
@@ -47,12 +36,7 @@ check_supplies
 estimate_parasitics -global_routing
 
 # summary
-set summary [open $reports/10_groute.txt w]
-puts $summary [format "%-20s %10.1f" "setup wns SS (ps)" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]]
-puts $summary [format "%-20s %10.1f" "setup tns SS (ps)" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene SS] max]]]
-puts $summary [format "%-20s %10.1f" "hold wns FF (ps)" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]]]
-puts $summary [format "%-20s %10d" "instances" [llength [$block getInsts]]]
-close $summary
+write_summary 10_groute
 report_design_area
 report_checks -path_delay max -scenes SS -group_path_count 20 -format end > $reports/endpoints_10_groute.txt
 report_checks -path_delay max -scenes SS -format full_clock_expanded -fields {capacitance slew fanout} -digits 1 > $reports/path_10_groute_setup.txt

@@ -9,12 +9,13 @@ test: test-function ci-flow test-early check-floorplan check-floorplan-bad test-
 test-function: test-function-llc_bank test-function-llc_data
 
 test-function-llc_bank test-function-llc_data: test-function-%:
-	signoff run signoff/$*.toml -j $(CI_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/function_$*
+	signoff run signoff/$*.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_$*
 
 # early sign-off of each level on the database or netlist the flow made
-test-early: llc_bank-place llc_bank-abstract llc_data-synth
+test-early: llc_bank-place llc_bank-abstract
+	env BANK_VIEWS=$(llc_bank_DIR)/abstract $(MAKE) llc_data-synth
 	signoff run signoff/llc_bank.toml --early $(llc_bank_DIR)/7_place.odb --out $(CI_OUT)/early_llc_bank
-	signoff run signoff/llc_data.toml --early $(llc_data_DIR)/1_synth.v --out $(CI_OUT)/early_llc_data
+	signoff run signoff/llc_data.toml -D bank_views=$(llc_bank_DIR)/abstract --early $(llc_data_DIR)/1_synth.v --out $(CI_OUT)/early_llc_data
 
 # the project's own checks, each beside the bad case it must fail on
 .PHONY: test-own

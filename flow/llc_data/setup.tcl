@@ -1,11 +1,16 @@
 set top llc_data
 set sdc constraints/llc_data.func.sdc
 
-# synthesis; the banks are read as the placed bank's views
+# synthesis; the banks are read as the routed bank's views
 set rtl_files [concat [lsort [glob rtl/common/*.v]] [lsort [glob rtl/top/*.v]]]
 set rtl_parameters {}
 set macros {fakeram7_64x256}
-set bank_views build/llc_bank/abstract
+set bank_views build/llc_bank/views
+
+# the early checks run before the bank is routed, on its placed abstract
+if {[info exists ::env(BANK_VIEWS)]} {
+    set bank_views $::env(BANK_VIEWS)
+}
 set block_lefs [list $bank_views/llc_bank.lef]
 set block_libs [dict create]
 foreach corner {SS TT FF} {

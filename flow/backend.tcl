@@ -1,0 +1,57 @@
+source flow/common.tcl
+
+# setup at SS and hold at FF in one session, so that one repair sees both
+proc load_corners {database} {
+    global macros block_libs dont_use
+    read_views
+    define_corners SS FF
+    foreach corner {SS FF} {
+        set blocks [expr {[dict exists $block_libs $corner] ? [dict get $block_libs $corner] : {}}]
+        foreach lib [concat [cell_libs $corner] [macro_libs $macros] $blocks] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $database
+    set_dont_use $dont_use
+}
+
+# The scan enable is left free, so that hold is repaired on the shift paths
+# too. Its own setup is a shift-mode matter: in the functional mode it is
+# held low, and its paths into the ring_clk registers have only the ring's
+# bounded crossing delay.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+    set_false_path -setup -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SI"]
+}
+
+proc read_stage_constraints {} {
+    set ::clock_tree_built 1
+    read_constraints
+    free_scan_enable
+}
+
+# the kit has one set of extraction rules for both corners
+proc extract {spef} {
+    global platform_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {SS FF} {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc write_summary {stage {extra {}}} {
+    global out_dir
+    set summary [open $out_dir/reports/$stage.txt w]
+    puts $summary [format "%-20s %10.1f" "setup wns SS (ps)" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]]
+    puts $summary [format "%-20s %10.1f" "setup tns SS (ps)" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene SS] max]]]
+    puts $summary [format "%-20s %10.1f" "hold wns FF (ps)" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]]]
+    puts $summary [format "%-20s %10d" "instances" [llength [[ord::get_db_block] getInsts]]]
+    foreach {name value} $extra {
+        puts $summary [format "%-20s %10s" $name $value]
+    }
+    close $summary
+    puts [exec cat $out_dir/reports/$stage.txt]
+}

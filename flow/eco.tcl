@@ -1,0 +1,118 @@
+source flow/backend.tcl
+
+set_thread_count 8
+load_corners $out_dir/11_droute.odb
+set block [ord::get_db_block]
+set reports $out_dir/reports
+
+# timing on the extracted wires of the routed block, as sign-off reads it
+foreach corner {SS FF} {
+    read_spef -corner $corner $out_dir/11_droute.spef
+}
+read_stage_constraints
+write_summary 11_eco_before
+report_checks -path_delay max -scenes SS -group_path_count 50 -format end > $reports/endpoints_11_eco_before.txt
+
+# Cells that the repair does not touch are locked, so that legalisation
+# moves only new and resized cells and the wires of the rest stay.
+set before [dict create]
+set fixed [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        dict set fixed [$inst getName] 1
+        continue
+    }
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    $inst setPlacementStatus LOCKED
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins_before [$net getName] [lsort [lmap term [$net getITerms] {
+        string cat [[$term getInst] getName]/[[$term getMTerm] getName]
+    }]]
+}
+
+# Slew first, then setup at SS and hold at FF. Changed nets are estimated
+# from their global route; the rest keep their extracted parasitics. The
+# hold margin leaves room for flat timing, which reads hold inside a bank a
+# few ps worse than the bank alone.
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+global_route -start_incremental
+repair_design -slew_margin 5
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 8 -verbose
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+
+# every net whose pins changed or whose cells moved or were resized loses
+# its wires and is routed again
+set changed [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        $inst setPlacementStatus PLACED
+    }
+    if {[dict exists $fixed $name]} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    dict set changed $name 1
+}
+set rerouted 0
+set reasons [dict create pins {} cells {}]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set pins [lsort [lmap term [$net getITerms] {
+        string cat [[$term getInst] getName]/[[$term getMTerm] getName]
+    }]]
+    set touched [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne $pins}]
+    if {$touched} {
+        dict lappend reasons pins [$net getName]
+    } else {
+        foreach term [$net getITerms] {
+            if {[dict exists $changed [[$term getInst] getName]]} {
+                set touched 1
+                dict lappend reasons cells [$net getName]
+                break
+            }
+        }
+    }
+    if {$touched} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "eco: [dict size $changed] new, moved or resized cells, $rerouted nets rerouted"
+dict for {reason nets} $reasons {
+    puts "eco: [llength $nets] nets for their $reason, such as [lrange $nets 0 4]"
+}
+global_route -end_incremental -congestion_report_file $reports/congestion_11_eco.rpt
+check_placement -verbose -report_file_name $reports/check_placement_11_eco.txt
+global_connect
+check_supplies
+
+detailed_route -droute_end_iter 20 -output_drc $reports/drc_11_eco.rpt -verbose 1
+set markers [llength [regexp -all -inline {violation type} [exec cat $reports/drc_11_eco.rpt]]]
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+
+# figures on the wires as routed now, extracted once the database is saved
+save_stage 11_eco
+extract $out_dir/reports/11_eco.spef
+read_stage_constraints
+write_summary 11_eco [list "changed cells" [dict size $changed] "rerouted nets" $rerouted "drc markers" $markers "unrouted nets" $unrouted]
+report_checks -path_delay max -scenes SS -format full_clock_expanded -fields {capacitance slew fanout} -digits 1 > $reports/path_11_eco_setup.txt
+report_checks -path_delay min -scenes FF -format full_clock_expanded -digits 1 > $reports/path_11_eco_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_11_eco.txt
+if {$unrouted || $markers} {
+    error "$unrouted nets have no wire and $markers router markers remain"
+}
