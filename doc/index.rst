@@ -21,4 +21,5 @@ processor.
    backend
    test
    integration
+   bus_table
    design_review

@@ -1,5 +1,8 @@
-include = "signoff/llc_data.limits.toml"
+include = ["signoff/llc_data.limits.toml", "signoff/llc_data.bumps.toml"]
 design = "designs/llc_data.json"
+
+[vars]
+bank_views = "build/llc_bank/views"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -15,6 +18,8 @@ model = ["macros/fakeram7_64x256.v"]
 
 [files]
 synth = "build/llc_data/1_synth.v"
+odb = "build/llc_data/12_final.odb"
+gds = "build/llc_data/12_final.gds"
 
 [[mode]]
 name = "func"
@@ -26,8 +31,9 @@ sdc = ["constraints/llc_data.shift.sdc"]
 
 [[macro]]
 name = "llc_bank"
-lef = "build/llc_bank/abstract/llc_bank.lef"
-lib = { slow = "build/llc_bank/abstract/llc_bank_SS.lib", typical = "build/llc_bank/abstract/llc_bank_TT.lib", fast = "build/llc_bank/abstract/llc_bank_FF.lib" }
+lef = "$bank_views/llc_bank.lef"
+gds = "$bank_views/llc_bank.gds"
+lib = { slow = "$bank_views/llc_bank_SS.lib", typical = "$bank_views/llc_bank_TT.lib", fast = "$bank_views/llc_bank_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
