@@ -122,7 +122,8 @@ ECO
 
 The ECO stage repairs the routed block on the parasitics extracted at the
 end of detailed routing, as sign-off reads them. It fixes slew first, then
-setup at SS with a margin of 5 ps and hold at FF with a margin of 8 ps.
+setup at SS with a margin of 15 ps and hold at FF with a margin of 10 ps,
+because the router also moves wires beside the changed nets.
 Every cell that existed before is locked while the new and resized cells
 are legalized. Each net whose pins changed, or that touches a new, moved or
 resized cell, loses its wires and is routed again, after an incremental

@@ -35,13 +35,15 @@ foreach net [$block getNets] {
 
 # Slew first, then setup at SS and hold at FF. Changed nets are estimated
 # from their global route; the rest keep their extracted parasitics. The
-# hold margin leaves room for flat timing, which reads hold inside a bank a
-# few ps worse than the bank alone.
+# router moves wires beside the changed nets too, and on the bank that cost
+# 27 ps of setup and 4 ps of hold against the estimate, so setup is repaired
+# to 15 ps and hold to 10 ps. The hold margin also leaves room for flat
+# timing, which reads hold inside a bank a few ps worse than the bank alone.
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 global_route -start_incremental
 repair_design -slew_margin 5
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 8 -verbose
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {

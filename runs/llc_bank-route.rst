@@ -55,5 +55,59 @@ every mode and corner but one:
 Open: the last 18.3 ps of setup (an ECO on the routed database, or a copy of
 the set-select register per column), the slew faults, and a complete
 sign-off run of the bank. The views in build/llc_bank/views/ are not yet
-used by the top, which still reads the placed bank's abstract. The layout
-picture is llc_bank-route.png.
+used by the top, which still reads the placed bank's abstract. Pass 3
+below addressed these.
+
+Pass 3
+------
+
+Pass 3 reran the bank from its scan stitch with the flow of this record's
+commit: chains grouped by clock gate, the clock gates balanced on the built
+tree, the SRAM branch tapped by arrival, the scan enable's setup left out of
+the flow's repair, and the new ECO stage after detailed routing. The RTL is
+unchanged since pass 2.
+
+========================  ========  ========  =========  =====  =========
+Stage                     WNS (ps)  TNS (ps)  Hold (ps)  DRC    Instances
+========================  ========  ========  =========  =====  =========
+9_cts (placement RC)      -2.5      -2.9      +5.1              32,112
+10_groute (repaired)      -6.4      -12.2     +10.0             32,486
+11_droute (extracted)     -20.3     -117.6    -8.1       0      32,486
+11_eco (extracted)        -7.0      -9.7      +3.9       0      32,752
+========================  ========  ========  =========  =====  =========
+
+Grouping the chains by gate cut the hold buffers of the tree stage from
+1,613 to 301. The five clock gates met the free registers' median within
+12 ps. No net of the tree clocks the SRAMs as early as the registers, so
+the SRAM branch hangs on the clock input buffer, as in pass 2 (latest SRAM
+324 ps against a median of 311 ps). Global route had no overflow (highest
+use M6 at 32%), and detailed route ended with no marker.
+
+The ECO found 22 slew faults, 72 setup and 229 hold endpoints on the
+extracted wires, and changed 413 cells (150 resized, 239 hold buffers, 25
+slew buffers). It rerouted 699 nets in 25 minutes on eight threads, with no
+marker left. Its repair had reached +15.0 ps of setup and +10.0 ps of hold
+on its estimate, and the wires as routed gave -7.0 ps and +3.9 ps:
+
+.. code-block:: text
+
+   Startpoint: u_write_buffer.head_pointer[0]$_SDFFE_PP0P_
+   Endpoint: u_array.u_colp.u_set0.u_macro
+     27   32.1   69.8   91.1  535.8 ^ place12996/Y (BUFx6f_ASAP7_75t_SL)
+      1   33.2   37.9   26.9  900.3 v place10519/Y (BUFx6f_ASAP7_75t_L)
+      1    1.2   25.0  158.6 1058.8 ^ _34594_/Y (XOR2x2_ASAP7_75t_SL)
+                38.7   12.4 1098.7 ^ u_array.u_colp.u_set0.u_macro/wd_in[27]
+
+The last parity XOR of the write path drives 100 um of wire up to the
+parity SRAM. A trial of the same ECO on the pass 2 database had shown the
+same gap (+6.0 ps estimated, -21.5 ps routed), which is why the setup
+margin is 15 ps. A first trial that extracted in the same session before
+routing left the router 956,000 markers in its first pass, because
+extraction drops the router's patches; the parasitics now come from the
+file that detailed routing writes. The slew report of the final bank has
+pins up to 359 ps against the 320 ps limit. The layout picture
+``llc_bank-route.png`` is of pass 3.
+
+Open: the last 7 ps of setup and the slew faults (a second ECO round on
+the routed database), and the bank's static drop (1.27% against its 0.8%
+share in the pass 2 run).
