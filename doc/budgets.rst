@@ -15,19 +15,19 @@ Placement at the top
 --------------------
 
 The figures come from the top floorplan (see the Implementation flow
-chapter). The die is 552.1 x 282.7 um. The spine runs from x = 238.0 to
-314.1 um with its centre line at x = 276.0 um. The centre channel lies
+chapter). The die is 596.1 x 282.7 um. The spine runs from x = 238.0 to
+358.1 um with its centre line at x = 298.1 um. The centre channel lies
 between y = 136.6 and 146.1 um. A bank's bus pins are on its edge facing the
 spine, within 56 um of its corner at the centre channel.
 
 =============================  ==================  ==========================================
 Register or logic              Place (x, y) in um  Role
 =============================  ==================  ==========================================
-dispatch issue register        276, 262            drives the command to every bank
-dispatch and error counters    276, 255 to 270     take gate, squash, rebuild and error reports
-write fan-out register         276, 141            drives the write bus to every bank
-return mux, output register    276, 141 and 276, 5 return mux at the centre, output at the south
-store delta register           276, 200            at the mouth of the store pair's channel
+dispatch issue register        298, 262            drives the command to every bank
+dispatch and error counters    298, 255 to 270     take gate, squash, rebuild and error reports
+write fan-out register         298, 141            drives the write bus to every bank
+return mux, output register    298, 141 and 298, 5 return mux at the centre, output at the south
+store delta register           298, 200            at the mouth of the store pair's channel
 =============================  ==================  ==========================================
 
 Wire lengths are Manhattan distances from these places to the farthest pin

@@ -137,10 +137,10 @@ grid joins them to each SRAM's M4 supply pins. Nothing is drawn above M6.
 Top floorplan
 -------------
 
-The top is 552.10 x 282.69 um. The banks stand in the quadrants as their
-placed abstract (north-west R0, north-east MY, south-west MX, south-east
+The top is 596.11 x 282.69 um. The banks stand in the quadrants as their
+routed abstract (north-west R0, north-east MY, south-west MX, south-east
 R180), 1.51 um from the west and east edges and about 10.2 um from the north
-and south edges, which leaves a spine of 76.03 um and a centre channel of
+and south edges, which leaves a spine of 120.04 um and a centre channel of
 9.48 um. The three horizontal channels carry the mesh lane (96 bits each on
 M4 and M6) and are closed to cells west and east of the spine. The store
 SRAMs stand in the spine as a facing pair from y = 188 to 235 um, above the

@@ -32,16 +32,16 @@ estimates.
 Outline and pins
 ----------------
 
-The outline is 552 x 282 um, with the origin at the south-west corner. The
+The outline is 596.1 x 282.7 um, with the origin at the south-west corner. The
 ports and their meaning are given in the Interface chapter.
 
 =====  ==========================================  ===========================  ========
 Edge   Ports                                       Place and layers             Status
 =====  ==========================================  ===========================  ========
-north  ``req_*``, ``ring_*``, ``clk``,             x = 238 to 314 um (the       planned
+north  ``req_*``, ``ring_*``, ``clk``,             x = 238 to 358 um (the       placed
        ``ring_clk``, ``rst_n``, ``ring_rst_n``,    spine), M5 and M7
        ``scan_*``
-south  ``wr_*``, ``rd_*``                          x = 238 to 314 um, M5 and    planned
+south  ``wr_*``, ``rd_*``                          x = 238 to 358 um, M5 and    placed
                                                    M7
 west   ``mesh_in[287:192]``                        y = 272 to 282 um, M4, M6    planned
 west   ``mesh_in[191:96]``                         y = 136 to 146 um, M4, M6    planned
@@ -50,8 +50,8 @@ east   ``mesh_out``                                the same heights and bits    
                                                    as ``mesh_in``
 =====  ==========================================  ===========================  ========
 
-The south edge carries about 530 pins within the spine's 76 um, where M5 and
-M7 offer 2,770 tracks. The mesh lane's 96 bits in each channel have 364 M4
+The south edge carries about 530 pins within the spine's 120 um, where M5
+and M7 offer 4,375 tracks. The mesh lane's 96 bits in each channel have 364 M4
 and M6 tracks.
 
 Port budgets

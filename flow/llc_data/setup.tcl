@@ -18,11 +18,13 @@ foreach corner {SS TT FF} {
 }
 set synth_period 889
 
-# die and core on the site grid. Two banks and the 76 um spine fill the
-# width; the banks stand about 10 um from the north and south edges, which
-# leaves three channels of about 10 um.
+# Die and core on the site grid. Two banks and the 120 um spine fill the
+# width, and the banks stand about 10 um from the north and south edges,
+# which leaves three channels of about 10 um. A spine of 76 um overflowed at
+# global route: 54,000 gcell tracks, most of them vertical, in the store
+# pair's pin channel and beside the banks' bus pins.
 set bank_size {236.520 126.360}
-set die_width 552.096
+set die_width 596.106
 set die_height 282.690
 set core_llx 0.216
 set core_lly 0.270

@@ -1,0 +1,69 @@
+Clock tree and routing of the top
+=================================
+
+The top was taken from its stitched placement through the clock tree and
+global route with the routed bank's views (bank pass 2 of
+``llc_bank-route.rst`` for the tree and routes). Setup is read at SS and hold
+at FF. Figures that rest on the SRAMs' typical-only views or on the bank's
+timing views are estimates.
+
+Clock tree, first floorplan
+---------------------------
+
+The first tree was built by the stock tree builder alone. It delayed the
+register tree by a chain of seven to nine buffers so that the top's
+registers arrive with the banks' registers (bank clock pins at 230 to
+237 ps, their insertion delay 235 to 308 ps), and hung every clock gate on a
+leaf with its own branch below it. The store SRAMs were clocked at 231 ps
+and the gated registers up to 601 ps, 370 ps of skew. Before repair:
+
+.. code-block:: text
+
+   hold violators FF: 3085       worst slack min -73.79
+   setup: u_write_fifo.entry[7].u_gate.u_icg/ENA  -262.08 (VIOLATED)
+          u_store.u_low.u_macro/wd_in[180]         -153.53 (VIOLATED)
+          u_read_output.u_out_gate.u_icg/ENA       -73.19 (VIOLATED)
+
+Three causes and their fixes:
+
+* 3,126 of the 3,255 hold misses were scan links between neighbours on
+  different gated branches, up to 90 ps apart at FF. The chains now link
+  the registers of each gate together (``doc/test.rst``).
+* The write FIFO's gate enables passed through ``wr_valid``, and the output
+  register's through ``rd_ready``, both late in the cycle, while a gate is
+  clocked ahead of its registers by its own branch. The enables now come
+  from registers (DR-22).
+* The store SRAMs hung on the nearest leaf, 240 ps ahead of the registers'
+  median. The SRAM branch now taps the net that clocks the SRAMs closest to
+  the median (561 ps against 563 ps), and each clock gate climbs the tree
+  until its registers' mean arrival meets the free registers' median.
+
+With these, the tree stage ended at setup -25.1 ps (TNS -50.4 ps) and hold
++8.3 ps on placement parasitics, with 1,248 hold buffers and 32,810
+instances.
+
+Global route, first floorplan
+-----------------------------
+
+Global route did not converge: after 18 of its 50 extra iterations, about
+two minutes each, the stage was stopped. A separate global route without
+extra iterations gave the overflow per layer:
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M3      1111897    305724   27.50%      2 / 28 / 27673
+   M5       866939    215876   24.90%      2 / 22 / 15791
+   M7       586010     94775   16.17%      1 / 13 / 6473
+   Total   5059089   1300136   25.70%     25 / 71 / 54066
+
+Most of it was vertical, in two places: the 9.5 um pin channel between the
+two store SRAMs, which filled the whole 76 um spine from y = 188 to 235 um
+(up to 7,446 tracks over in one 20 um square), and the strips of the spine
+beside the banks' bus pins from y = 80 to 180 um (up to 3,728). All north to
+south wiring of the spine had to pass the store pair through its pin
+channel.
+
+The die was widened from 552.1 to 596.1 um, which makes the spine 120 um
+and the store pair's channel 53.5 um, with the channels and bank positions
+otherwise unchanged.
