@@ -83,7 +83,7 @@ Floorplan
 Die and banks
 ~~~~~~~~~~~~~
 
-The die is 552 x 282 um, about twice as wide as tall. The banks sit in the
+The die is 596 x 283 um, about twice as wide as tall. The banks sit in the
 four quadrants. A vertical spine between the west and east banks holds all
 the top's logic and runs from the north edge to the south edge. Three
 horizontal channels, one along the north edge, one between the north and south
@@ -93,7 +93,7 @@ banks and one along the south edge, carry the mesh lane.
 Dimension   Derivation
 ==========  =============================================================
 height      3 channels x 10 um + 2 banks x 126 um = 282 um
-width       2 banks x 232 um + spine 76 um + 2 edge margins x 6 um = 552 um
+width       2 banks x 236.5 um + spine 120 um + 2 edge margins x 1.5 um = 596 um
 ==========  =============================================================
 
 The SRAM sizes come from the kit's LEF abstracts.
@@ -158,9 +158,12 @@ length, so one set of bank budgets holds in all four placements.
 Spine
 ~~~~~
 
-The spine is 76 um wide, from x = 238 to 314 um. Its width is set by the store
-pair: 2 x 33.25 = 66.5 um of macro and a pin channel of about 9.5 um between
-the two facing macros. The spine is the top's placement region and not a
+The spine is 120 um wide, from x = 238 to 358 um. The store pair takes
+2 x 33.25 = 66.5 um of it, and the 53.5 um pin channel between the two facing
+macros carries the spine's north-south wiring past them. A spine of 76 um,
+whose store channel was 9.5 um, overflowed at global route by 54,000 gcell
+tracks, most of them vertical in that channel and beside the banks' bus pins.
+The spine is the top's placement region and not a
 channel. The gaps that are channels (the three horizontal channels and the
 edge margins) are all under 12 um.
 
@@ -220,8 +223,8 @@ the spine on M4 and M6 and run north and south on M5 and M7, so they cross the
 mesh lane at right angles. The mesh lane crosses the spine at the channels' heights and the bank buses enter
 beside the logic strips, so they do not share horizontal tracks.
 
-A horizontal cut through the spine crosses 76 um of M5 (48 nm pitch, 1,583
-tracks) and M7 (64 nm pitch, 1,187 tracks), 2,770 tracks in all, or 2,078
+A horizontal cut through the spine crosses 120 um of M5 (48 nm pitch, 2,500
+tracks) and M7 (64 nm pitch, 1,875 tracks), 4,375 tracks in all, or 3,281
 after 25% derating.
 
 ===========================  ============================================  =======
@@ -301,7 +304,7 @@ top    M8 straps, horizontal, and M9 straps,       each rail's bumps 50 um
 =====  ==========================================  ============================
 
 The bumps are modelled as source points on the M9 straps under each pad. Each
-rail has about 60 bumps over the 552 x 282 um die (552 / 50 x 282 / 50).
+rail has about 60 bumps over the 596 x 283 um die (596 / 50 x 283 / 50).
 
 The static drop of 3% per rail is shared between the levels, because their
 drops add. The top carries the current of all four banks and the spine from
@@ -398,6 +401,21 @@ Run                  Drives and checks
 ===================  ==================================================================
 
 Each counterexample of a Murphi model becomes a case in one of these runs.
+
+Two drawn mutants of control logic survive every run at ``llc_data``. By a
+reading of the RTL, not by proof, each changes only what the ports leave
+free, so no run can catch it:
+
+========================================  ==========================================
+Mutant                                    Why no run sees it
+========================================  ==========================================
+``state == STATE_CORRECT`` stuck at 1 in  a rebuild beat reaches the bank only while
+``beat_low_load`` (bank control)          it corrects a line, so the term is always
+                                          true when the load can matter
+``~buffer_empty`` stuck at 1 in           the output register then also loads while
+``out_load`` (read output)                nothing waits, which changes ``rd_data``
+                                          only while ``rd_valid`` is low
+========================================  ==========================================
 
 Sign-off is the installed ``signoff`` command, configured in
 ``signoff/llc_bank.toml`` and ``signoff/llc_data.toml`` with the locked limits.
