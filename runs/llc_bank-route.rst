@@ -105,9 +105,25 @@ margin is 15 ps. A first trial that extracted in the same session before
 routing left the router 956,000 markers in its first pass, because
 extraction drops the router's patches; the parasitics now come from the
 file that detailed routing writes. The slew report of the final bank has
-pins up to 359 ps against the 320 ps limit. The layout picture
+pins up to 359 ps against the 320 ps limit, all loads of one set-select
+buffer (``place13047``, BUFx12f) that drives 104 AND gates across the
+columns, the same net that was slowest in pass 2.
+
+The complete sign-off run of pass 3 (``signoff run signoff/llc_bank.toml
+--record``) ended SIGNOFF OPEN with 24 checks passed. DRC, LVS, gate
+simulation, equivalence, crossings, clocks, power, coverage and mutants
+passed. Open:
+
+.. code-block:: text
+
+   OPEN  ir     fail drop/VDD: 1.2826 % (at most 0.8), 8.98 mV at ram_clock_5
+                fail drop/VSS: 1.0981 % (at most 0.8), 7.69 mV at ram_clock_3
+   OPEN  slack  fail setup/func/SS: -0.006992 ns, u_write_buffer.head_pointer[0]
+                to u_array.u_colp.u_set0.u_macro/wd_in[27]; 2 of 8155 endpoints
+   OPEN  electrical  slew/func/FF: 42 pins over; worst _25494_/A 0.3589 ns The layout picture
 ``llc_bank-route.png`` is of pass 3.
 
 Open: the last 7 ps of setup and the slew faults (a second ECO round on
-the routed database), and the bank's static drop (1.27% against its 0.8%
-share in the pass 2 run).
+the routed database, or a split of the set-select net), and the bank's
+static drop, whose worst points are the SRAM clock buffers between the
+SRAMs at the north edge.

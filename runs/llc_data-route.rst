@@ -67,3 +67,49 @@ channel.
 The die was widened from 552.1 to 596.1 um, which makes the spine 120 um
 and the store pair's channel 53.5 um, with the channels and bank positions
 otherwise unchanged.
+
+Clock tree and routes, 120 um spine
+-----------------------------------
+
+The top was rebuilt from synthesis (24,689 cells, RTL of 31a5976) on the
+wider die. At the tree stage the 19 clock gates met the free registers'
+median within 14 ps, and the store SRAMs were clocked at 598 ps against a
+median of 580 ps.
+
+==========================  ========  ========  =========  ========  =====  =========
+Stage                       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Instances
+==========================  ========  ========  =========  ========  =====  =========
+9_cts (placement RC)        -0.9      -2.8      +5.7                        34,670
+10_groute (repaired)        -82.7     -2,578.8  +10.0      0                34,982
+==========================  ========  ========  =========  ========  =====  =========
+
+Global route ended with no overflow after 7 extra passes (highest use M4
+at 34%). Its repair resized 398 cells and added 268 hold buffers, and left
+the mesh lane's ports as the worst paths:
+
+.. code-block:: text
+
+   mesh_out[249] (output)                  979.44 1062.15  -82.71 (VIOLATED)
+   u_mesh.centre[42]$_DFF_P_/D             1360.53 1413.45  -52.91 (VIOLATED)
+
+Two causes show in these paths. The lane's wires from the edge ports to the
+stations in the spine are about 240 um long with no repeater (252 ps on
+``mesh_in[138]``, 231 ps on ``mesh_out[249]``). And the stations' registers
+are clocked 80 ps before and 63 ps after the mean arrival that the port
+budgets count from (516 and 660 ps against 597 ps), because the tree
+builder delayed its branches by chains of eight and nine buffers of
+different lengths. Sign-off's clock check holds registers on port paths to
+within 5% of the period or 30 ps of the mean on ASAP7.
+
+Detailed route (eight threads) took 47 minutes for its first pass and
+left markers after each pass: 18,893, then 3,004 after the second and
+2,284 after the third, mostly end-of-line keep-out and spacing on M2 to M4
+and cut spacing on V3 to V5. The bank, by comparison, went from 8,724 to 0
+in five passes. The run was still going when this record was written, so
+the top has no ECO, GDS or sign-off run yet, and flat timing and the bus
+table wait for its final netlist.
+
+Open: detailed routing of the top to no marker, repeaters or earlier
+stations for the mesh lane's 240 um port wires, and the stations' clock
+arrival, which the tree builder's balancing chains set 80 ps apart from the
+mean.
