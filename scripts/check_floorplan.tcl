@@ -15,18 +15,7 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
-set faults {}
-
-proc fault {text} {
-    global faults
-    lappend faults $text
-    puts "FAIL $text"
-}
-
-proc um {value} {
-    global units
-    expr {$value / double($units)}
-}
+source scripts/checks.tcl
 
 # utilisation: cells and macros over the core
 set area 0

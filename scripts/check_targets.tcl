@@ -5,18 +5,7 @@ read_db $::env(DB)
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set faults {}
-
-proc fault {text} {
-    global faults
-    lappend faults $text
-    puts "FAIL $text"
-}
-
-proc um {value} {
-    global units
-    expr {$value / double($units)}
-}
+source scripts/checks.tcl
 
 # the bad cases tighten these limits from the environment
 set slvt_limit [expr {[info exists ::env(SLVT_LIMIT)] ? $::env(SLVT_LIMIT) : 0.25}]
