@@ -102,14 +102,31 @@ different lengths. Sign-off's clock check holds registers on port paths to
 within 5% of the period or 30 ps of the mean on ASAP7.
 
 Detailed route (eight threads) took 47 minutes for its first pass and
-left markers after each pass: 18,893, then 3,004 after the second and
-2,284 after the third, mostly end-of-line keep-out and spacing on M2 to M4
-and cut spacing on V3 to V5. The bank, by comparison, went from 8,724 to 0
-in five passes. The run was still going when this record was written, so
-the top has no ECO, GDS or sign-off run yet, and flat timing and the bus
-table wait for its final netlist.
+left markers after each pass: 18,893, 3,004, 2,284, 456, 171, 117, 78 and
+69, mostly end-of-line keep-out and spacing on M2 to M4 and cut spacing on
+V3 to V5 (the third pass's table). The bank, by comparison, went from
+8,724 to 0 in five passes. The run was in its ninth pass, 2 hours 20
+minutes in, when this record was written, so the top has no ECO, GDS or
+sign-off run yet, and flat timing and the bus table wait for its final
+netlist.
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0     87      0     47      0     51      0
+   Metal Spacing        6     35      0    409      0     34      0     31      0     13
+   Short                0    131     15    124      0     61      0      4      0      8
+   eolKeepOut           0    351      0    250      0    237      0     41      0      4
 
 Open: detailed routing of the top to no marker, repeaters or earlier
 stations for the mesh lane's 240 um port wires, and the stations' clock
 arrival, which the tree builder's balancing chains set 80 ps apart from the
 mean.
+
+The picture ``llc_data-route.png`` shows the globally routed top with its
+placement density. The top's cells sit mostly in the west half of the
+120 um spine: the north and south port groups start at the spine's west
+side and the mesh lane enters from the west, and the placer drew the logic
+toward them. The east half is nearly empty, so the east banks' buses cross
+it unbuffered to reach the logic. Spreading the port groups over the
+spine's width is the next placement change to try.

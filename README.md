@@ -20,8 +20,8 @@ Figures come from commit 36935e5 (bank RTL), 31a5976 (top RTL) and the flow
 of commit 7955a35, from the runs named beside them. The design is not
 signed off. The bank is routed, with its GDS, its views and a complete
 sign-off run (SIGNOFF OPEN: 24 checks pass, 3 open). The top has its
-clock tree and global route on the bank's views; its detailed route had
-not converged (2,284 markers after three passes), so its ECO, GDS, views
+clock tree and global route on the bank's views; its detailed route was
+still converging (69 markers after eight passes), so its ECO, GDS, views
 and sign-off run are not done.
 
 | Target | Specification | Measured | Run |
