@@ -38,8 +38,8 @@ and sign-off run are not done.
 | Top cells (own) | about 16,000 | 24,689 after synthesis | runs/llc_data-route.rst |
 | SRAMs | 42 | 42 (10 per bank, 2 in the store) | RTL |
 | Bank utilisation | 52% at the start | 53.1% routed | `make check-targets` |
-| SLVT share | at most 25% per level | bank 4.7% routed | `make check-targets` |
-| Top channels | under 12 um | 1.5, 9.6, 10.2 um; spine 120 um | `make check-targets` |
+| SLVT share | at most 25% per level | bank 4.7% routed, top 3.5% at global route | `make check-targets` (top on 10_groute.odb) |
+| Top channels | under 12 um | 1.5, 9.6, 10.2 um; spine 120 um | `make check-targets` (top on 10_groute.odb) |
 | Coverage | 90% of lines and branches | passes at both levels | sign-off coverage check, in CI |
 | Mutants | 26 of 30 and 14 of 20 | pass at both levels, 2 survivors at `llc_data` (doc/specification.rst) | sign-off mutants check, in CI |
 | Flat timing, bus table | met, generated | not run yet | signoff/pending |
