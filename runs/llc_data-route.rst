@@ -106,7 +106,8 @@ left markers after each pass: 18,893, 3,004, 2,284, 456, 171, 117, 78, 69,
 48 and 38, mostly end-of-line keep-out and spacing on M2 to M4 and cut spacing on
 V3 to V5 (the third pass's table). The bank, by comparison, went from
 8,724 to 0 in five passes. The run was in its eleventh pass, 2 hours 45
-minutes in, when this record was written, so the top has no ECO, GDS or
+minutes in, when it was stopped so that this work could land, so the top
+has no ECO, GDS or
 sign-off run yet, and flat timing and the bus table wait for its final
 netlist.
 

@@ -21,7 +21,7 @@ of commit 7955a35, from the runs named beside them. The design is not
 signed off. The bank is routed, with its GDS, its views and a complete
 sign-off run (SIGNOFF OPEN: 24 checks pass, 3 open). The top has its
 clock tree and global route on the bank's views; its detailed route was
-still converging (38 markers after ten passes), so its ECO, GDS, views
+still converging (38 markers after ten passes, stopped at landing), so its ECO, GDS, views
 and sign-off run are not done.
 
 | Target | Specification | Measured | Run |
