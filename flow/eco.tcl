@@ -1,4 +1,5 @@
 source flow/backend.tcl
+source flow/clock_tree.tcl
 
 # stage read and stage written
 set eco_in $::env(ECO_IN)
@@ -14,6 +15,7 @@ foreach corner {SS FF} {
     read_spef -corner $corner $out_dir/$eco_in.spef
 }
 read_stage_constraints
+set_wire_rc -clock -layer M5
 write_summary ${eco_out}_before
 report_checks -path_delay max -scenes SS -group_path_count 50 -format end > $reports/endpoints_${eco_out}_before.txt
 
@@ -88,6 +90,94 @@ foreach pair [$block getInsts] {
     }
     puts [format "eco: %s, sram writes %.1f ps, reads %.1f ps, %d delay buffers" [$pair getName] $write $read $count]
 }
+
+# Port registers' leaves. The tree builder balanced each gated branch on its
+# own estimate, and routed, the bank's write-buffer and delta leaves spread
+# from 40 ps before to 60 ps after the port registers' mean, against 44.45
+# ps of port skew. A leaf more than 30 ps late takes its input from one
+# buffer further up the tree, and one more than 30 ps early gets a delay
+# buffer in front of its sinks; a second round corrects what the first
+# overshot.
+set skew_target 30.0
+set clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_[lindex $vt_list 0]]
+set port_pins [port_register_clock_pins]
+set leaf_arrivals [dict create]
+foreach pin $port_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+        dict lappend leaf_arrivals [[[sta::sta_to_db_pin $pin] getNet] getName] $arrival
+    }
+}
+set port_mean [expr {[tcl::mathop::+ 0.0 {*}[concat {*}[dict values $leaf_arrivals]]] / [llength [concat {*}[dict values $leaf_arrivals]]]}]
+set climbed 0
+set delayed 0
+dict for {net_name arrivals} $leaf_arrivals {
+    set net [$block findNet $net_name]
+    set leaf [driver_of $net]
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+    set late [expr {[tcl::mathfunc::max {*}$arrivals] - $port_mean}]
+    set early [expr {$port_mean - [tcl::mathfunc::min {*}$arrivals]}]
+    if {$late > $skew_target} {
+        set parent [driver_of [[$leaf findITerm A] getNet]]
+        if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} continue
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm A] connect [[$parent findITerm A] getNet]
+        incr climbed
+    } elseif {$early > $skew_target} {
+        set delay [odb::dbInst_create $block $clock_master ${net_name}_${eco_out}_delay]
+        $delay setLocation {*}[$leaf getLocation]
+        $delay setPlacementStatus PLACED
+        set delayed_net [odb::dbNet_create $block ${net_name}_${eco_out}_delayed]
+        $delayed_net setSigType CLOCK
+        foreach term [$net getITerms] {
+            if {[$term getIoType] eq "INPUT"} {
+                $term disconnect
+                $term connect $delayed_net
+            }
+        }
+        [$delay findITerm A] connect $net
+        [$delay findITerm Y] connect $delayed_net
+        incr delayed
+    }
+}
+puts [format "eco: port registers' mean clock arrival %.1f ps, %d leaves climbed, %d delayed" $port_mean $climbed $delayed]
+
+# Clock slew is limited to 60 ps at TT, about 66 at SS. A leaf whose slowest
+# register pin passes 58 ps at SS hands its farther half of sinks to a new
+# buffer beside them, fed from the leaf's own input.
+set split 0
+set split_nets [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set term [sta::sta_to_db_pin $pin]
+    set net [$term getNet]
+    if {[get_property $pin slew_max] <= 58.0 || [dict exists $split_nets [$net getName]]} continue
+    set leaf [driver_of $net]
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+    dict set split_nets [$net getName] 1
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set sinks {}
+    foreach sink [$net getITerms] {
+        if {[$sink getIoType] ne "INPUT"} continue
+        lassign [$sink getAvgXY] found x y
+        lappend sinks [list [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] $sink $x $y]
+    }
+    set far [lrange [lsort -real -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
+    set x [expr {round([tcl::mathop::+ 0.0 {*}[lmap sink $far { lindex $sink 2 }]] / [llength $far])}]
+    set y [expr {round([tcl::mathop::+ 0.0 {*}[lmap sink $far { lindex $sink 3 }]] / [llength $far])}]
+    set buffer [odb::dbInst_create $block $clock_master [$net getName]_${eco_out}_split]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set split_net [odb::dbNet_create $block [$net getName]_${eco_out}_split_net]
+    $split_net setSigType CLOCK
+    foreach sink $far {
+        [lindex $sink 1] disconnect
+        [lindex $sink 1] connect $split_net
+    }
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $split_net
+    incr split
+}
+puts "eco: $split clock leaves split for slew"
 global_connect
 
 repair_design -slew_margin 5

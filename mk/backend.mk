@@ -29,7 +29,7 @@ build/$(1)/12_final.sum: FORCE build/$(1)/$$($(1)_ECO_LAST).odb flow/finish.tcl 
 build/$(1)/12_final.odb: build/$(1)/12_final.sum
 	$$(call backend_stage,$(1),finish,12_final,ECO_LAST=$$($(1)_ECO_LAST) $$($(1)_LATE_ENV))
 
-build/$(1)/views.sum: FORCE build/$(1)/12_final.odb flow/views.tcl $$($(1)_BACKEND_COMMON) $(4)
+build/$(1)/views.sum: FORCE build/$(1)/12_final.odb flow/views.tcl flow/block_lef.tcl flow/clock_tree.tcl $$($(1)_BACKEND_COMMON) $(4)
 	$$(call flow_sum)
 build/$(1)/views/$(1).lef: build/$(1)/views.sum
 	$$(foreach corner,SS TT FF,$$(call backend_stage,$(1),views,views_$$(corner),CORNER=$$(corner) $$($(1)_LATE_ENV));)
@@ -46,7 +46,7 @@ endef
 
 # one ECO round of block $(1): from stage $(2) to stage $(3)
 define eco_round
-build/$(1)/$(3).sum: FORCE build/$(1)/$(2).odb flow/eco.tcl $$($(1)_BACKEND_COMMON) $(4)
+build/$(1)/$(3).sum: FORCE build/$(1)/$(2).odb flow/eco.tcl flow/clock_tree.tcl $$($(1)_BACKEND_COMMON) $(4)
 	$$(call flow_sum)
 build/$(1)/$(3).odb: build/$(1)/$(3).sum
 	$$(call backend_stage,$(1),eco,$(3),ECO_IN=$(2) ECO_OUT=$(3) $$($(1)_LATE_ENV))
