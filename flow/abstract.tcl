@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/block_lef.tcl
 
 # one corner a session: with several loaded, every view would get the slow
 # corner's clock-to-output and hide hold misses at the top
@@ -25,5 +26,6 @@ file mkdir $out_dir/abstract
 write_timing_model -library_name ${top}_$corner -cell_name $top $out_dir/abstract/${top}_$corner.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $out_dir/abstract/$top.lef.new
+    split_supply_straps $out_dir/abstract/$top.lef.new M6 [dict get $grid_straps M5 pitch]
     file rename -force $out_dir/abstract/$top.lef.new $out_dir/abstract/$top.lef
 }

@@ -1,4 +1,6 @@
 source flow/common.tcl
+source flow/block_lef.tcl
+source flow/clock_tree.tcl
 
 # One corner a session: with several loaded, every view would get the slow
 # corner's clock-to-output and hide hold misses at the top.
@@ -19,29 +21,15 @@ set views $out_dir/views
 file mkdir $views
 write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
 if {$corner eq "SS"} {
-    # the port registers' clock latency, which the parent's tree is balanced
-    # to; port registers are those that an input reaches or an output is
-    # reached from, reset and scan aside
-    set arrival [dict create]
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        dict set arrival [get_full_name [get_cells -of_objects $pin]] [get_property $pin arrival_max_rise]
-    }
-    set inputs [get_ports * -filter "direction == input && name != clk && name != rst && name !~ scan_*"]
-    set outputs [get_ports * -filter "direction == output && name !~ scan_*"]
-    set latencies {}
-    foreach cell [lsort -unique [lmap cell [concat \
-            [get_fanout -from $inputs -endpoints_only -flat -only_cells] \
-            [get_fanin -to $outputs -startpoints_only -flat -only_cells]] { get_full_name $cell }]] {
-        if {[dict exists $arrival $cell]} {
-            lappend latencies [dict get $arrival $cell]
-        }
-    }
+    # the port registers' clock latency, which the parent's tree is balanced to
+    set latencies [lmap pin [port_register_clock_pins] { get_property $pin arrival_max_rise }]
     set handle [open $views/${top}_clock.txt w]
     puts $handle [format "port register latency SS late %.1f ps, %d registers" \
         [expr {[tcl::mathop::+ 0.0 {*}$latencies] / [llength $latencies]}] [llength $latencies]]
     close $handle
 
     write_abstract_lef -bloat_occupied_layers $views/$top.lef.new
+    split_supply_straps $views/$top.lef.new M6 [dict get $grid_straps M5 pitch]
     file copy -force $out_dir/12_final.v $views/$top.v
     file copy -force $out_dir/12_final.spef $views/$top.spef
     file copy -force $out_dir/12_final.gds $views/$top.gds

@@ -71,7 +71,7 @@ $$($(1)_DIR)/reports/timing_7_place.txt: $$($(1)_DIR)/reports/7_place.sum
 # block's clock latency and the scan outputs have their arcs; the early
 # checks in CI take it from placement.
 $(1)_ABSTRACT_STAGE ?= 9_cts
-$$($(1)_DIR)/abstract.sum: FORCE $$($(1)_DIR)/$$($(1)_ABSTRACT_STAGE).odb flow/abstract.tcl $$($(1)_SDC) $(FLOW_COMMON) $$($(1)_SETUP)
+$$($(1)_DIR)/abstract.sum: FORCE $$($(1)_DIR)/$$($(1)_ABSTRACT_STAGE).odb flow/abstract.tcl flow/block_lef.tcl $$($(1)_SDC) $(FLOW_COMMON) $$($(1)_SETUP)
 	$$(call flow_sum)
 $$($(1)_DIR)/abstract/$(1).lef: $$($(1)_DIR)/abstract.sum
 	$$(foreach corner,SS TT FF,env $$($(1)_ENV) STAGE=$$($(1)_ABSTRACT_STAGE) CORNER=$$(corner) $(OPENROAD_RUN) flow/abstract.tcl > $$($(1)_DIR)/logs/abstract_$$(corner).log 2>&1 || (tail -20 $$($(1)_DIR)/logs/abstract_$$(corner).log; exit 1);)
