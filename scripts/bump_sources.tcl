@@ -3,8 +3,8 @@ source flow/common.tcl
 # Flip-chip bumps of the top: each rail's bumps stand 50 um apart, the two
 # rails alternating along each row. Both rails have a row 16 um from the
 # south edge, and so 16.7 um from the north one, because the spine's ends
-# hold the port buffers. A bump feeds the M9 strap of its own net under its
-# 16 um pad, taken as three points along the strap.
+# hold the port buffers. A bump feeds every M9 strap of its own net that
+# lies wholly under its 16 um pad, each taken as three points along it.
 set bump_pitch 50.0
 set pad_size 16.0
 set first_row {VDD 16.0 VSS 16.0}
@@ -24,24 +24,52 @@ foreach net_name {VDD VSS} {
     foreach wire [[$block findNet $net_name] getSWires] {
         foreach box [$wire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne $strap_layer} continue
-            lappend straps [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+            lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+                [expr {double([$box getDX]) / $units}]]
         }
     }
-    set straps [lsort -real $straps]
+    set straps [lsort -real -index 0 $straps]
     if {[llength $straps] < 2} {
         error "$net_name has [llength $straps] $strap_layer straps"
     }
-    set strap_pitch [expr {[lindex $straps 1] - [lindex $straps 0]}]
-    set step [expr {round($bump_pitch / $strap_pitch)}]
-    set start [expr {$net_name eq "VDD" ? 0 : $step / 2}]
 
+    # columns start on the first VDD strap whose pad lies inside the die,
+    # and on the VSS strap nearest to half a bump pitch on, so that every
+    # pad is centred on a strap of its own net
+    if {$net_name eq "VDD"} {
+        foreach strap $straps {
+            set column [lindex $strap 0]
+            if {$column >= $pad_size / 2} break
+        }
+        set first_column $column
+    } else {
+        set column ""
+        foreach strap $straps {
+            set x [lindex $strap 0]
+            if {$column eq "" || abs($x - $first_column - $bump_pitch / 2) < abs($column - $first_column - $bump_pitch / 2)} {
+                set column $x
+            }
+        }
+    }
+    set die_width [expr {double([[$block getDieArea] xMax]) / $units}]
     set points {}
     set bumps 0
-    for {set column $start} {$column < [llength $straps]} {incr column $step} {
-        set x [lindex $straps $column]
+    for {} {$column + $pad_size / 2 <= $die_width} {set column [expr {$column + $bump_pitch}]} {
+        set covered {}
+        foreach strap $straps {
+            lassign $strap x width
+            if {abs($x - $column) + $width / 2 <= $pad_size / 2} {
+                lappend covered $x
+            }
+        }
+        if {![llength $covered]} {
+            error "no $net_name strap lies under the pad at x = $column"
+        }
         for {set y [dict get $first_row $net_name]} {$y + $pad_size / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
-            foreach offset {-6.0 0.0 6.0} {
-                lappend points [format {["%s", %.3f, %.3f]} $strap_layer $x [expr {$y + $offset}]]
+            foreach x $covered {
+                foreach offset {-6.0 0.0 6.0} {
+                    lappend points [format {["%s", %.3f, %.3f]} $strap_layer $x [expr {$y + $offset}]]
+                }
             }
             incr bumps
         }

@@ -181,17 +181,20 @@ set pin_groups [list \
 # The M6 straps take the phase of the north banks' own, on the same centre
 # lines but 0.16 um wide, the next legal width below 0.288: the banks' pins
 # keep 0.08 um from a strap's edge by their centres, which left 0.069 um to
-# the edge of a 0.288 um strap where the spacing table wants 0.072. The M8 pairs sit 3.0
-# um above the south edge and 1.5 um below the north edge, so that each rail
-# has a strap within 15 um of both. pdngen's default via arrays break the
-# deck's spacing above M6, so those cut pitches are given.
+# the edge of a 0.288 um strap where the spacing table wants 0.072. M8 and
+# M9 have 0.4 ohm a square, and with one 1.6 um strap a rail every 25 um
+# they took three quarters of the top's 4.7% of drop, so both carry 2.0 um
+# straps, the widest the deck allows, at a pitch of about 6 um. The M9
+# pitch divides the bump pitch, so that every pad covers the same straps.
+# pdngen's default via arrays break the deck's spacing above M6, so those
+# cut pitches are given.
 set grid_pin_layer M9
 set grid_straps [list \
     M5 {width 0.120 spacing 0.072 pitch 5.400 offset 0.300} \
     M6 {width 0.160 spacing 0.224 pitch 5.400 offset 0.825} \
     M7 [list width 0.544 spacing 0.448 pitch $m7_pitch offset [expr {$m7_first_pair - 0.496 - $core_llx}]] \
-    M8 {width 1.600 spacing 1.600 pitch 25.000 offset 2.730} \
-    M9 {width 1.600 spacing 1.600 pitch 25.000 offset 5.000}]
+    M8 {width 2.000 spacing 1.000 pitch 6.000 offset 1.000} \
+    M9 {width 2.000 spacing 1.000 pitch 6.250 offset 2.000}]
 set grid_connects {{M1 M2} {} {M2 M5} {} {M5 M6} {} {M6 M7} {0.34 0.08} {M7 M8} {} {M8 M9} {0.114}}
 set macro_grid_connects {{M4 M5} {} {M6 M7} {0.34 0.08}}
 set row_end_straps {layer M5 width 0.120 spacing 0.072 reach 2.0 inset 0.2}
