@@ -197,3 +197,38 @@ register's scan-in wires are the ECO's work. The port-register skew is new:
 the write buffer's gated registers, whose clock gates climb the tree to the
 free registers' median, come 54 ps after the port registers' mean; it was
 not traced further.
+
+Rebuild with the ECO's clock steps (flow 294feeb)
+-------------------------------------------------
+
+The bank was rebuilt from synthesis on a new machine with the flow of
+commit 294feeb: synthesis to clock tree in 6 minutes, detailed route 25
+minutes, ECO rounds 30 and 25 minutes (4 threads). The ECO's first round
+climbed 40 leaves and delayed 9 (port registers' mean 324.4 ps), the second
+climbed 22 and delayed 12 (322.4 ps); one leaf was split for slew. The
+views give a port-register latency of 280.7 ps.
+
+Flow summaries (setup at SS, hold at FF)::
+
+   11_droute  setup -32.0 ps  TNS -1,009.7 ps  hold +6.4 ps
+   11_eco     setup -17.8 ps  TNS   -143.1 ps  hold -41.3 ps
+   11_eco2    setup -104.7 ps TNS   -757.2 ps  hold -1.9 ps
+
+Complete sign-off run on 12_final (sign-off command, -j 8): SIGNOFF FAIL,
+failed clocks, electrical and record, slack open; drc, lvs, routing, power
+and ir pass::
+
+   fail setup/func/SS: -0.10473 ns, u_control.state[0]$_SDFFE_PP0P_/QN to
+        u_array.u_col2.u_set1.u_macro/wd_in[122]; 25 of 8155 endpoints miss
+   fail hold/func/FF: -0.00312 ns, u_delta.delta_high[63]$_DFF_P_/QN to
+        u_array.u_col2.u_set1.u_macro/wd_in[63]; 3 of 8155 endpoints miss
+   fail slew/func/SS: 3 pins over; worst hold17561/A 0.4037 ns
+
+Diagnosis (path_11_eco2_setup.txt): the second round's hold repair put four
+hold buffers on the SRAM write path, and the AO21x1 between them drives
+16.5 fF at 260 ps of slew (122 ps); the capturing SRAM's clock arrives late
+through the first round's three trim buffers (ram_clock_3, 1240.6 ps). The
+first round's SRAM trim moved SRAM write hold onto the write data, and the
+second round mended it at setup's cost. This rebuild is worse than the
+first round alone (-17.8 ps); the next attempt limits the trim to the read
+side's need and sizes the write data's drivers instead of buffering them.

@@ -218,3 +218,20 @@ pitch and width over the banks, the bump pattern), judged with the drop map
 before the next route. The mesh lane's outputs miss by 45 ps at the south-east
 station, whose registers are clocked up to 22 ps after the mean; the ECO
 round and the station alignment are the next steps there.
+
+Rebuild on the new upper grid (flow 0396d9e)
+--------------------------------------------
+
+Rebuilt from synthesis on the bank's clock-tree abstract with the M8 and M9
+straps 2.0 um wide (flow summaries, SS setup and FF hold, estimates)::
+
+   9_cts       setup +0.6 ps   hold +8.1 ps   37,593 instances
+   10_groute   setup -12.2 ps  TNS -20.0 ps   hold +10.0 ps
+   11_droute   setup -46.3 ps  TNS -280.4 ps  hold -1.7 ps, 0 markers, 40 min
+
+A DRC run of the sign-off command (--only drc, own --out) on seven 40 um
+windows of the new grid streamed from 4_pdn: its judged markers (V1.W.1,
+V1.M1.EN.1, V7.W.1, V8.W.1) all lie within 0.3 um of a window's cut edge;
+none on M8, M9 or their vias inside a window. The top's ECO round was
+started and had not ended when this work landed; no static drop, GDS or
+sign-off run of this grid exists yet.
