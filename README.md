@@ -23,7 +23,7 @@ the lane's repeater bays in those channels, is in runs/llc_data-droute.png.
 
 ## State
 
-**Latest rebuild (commits 294feeb to 0396d9e, records at the end of runs/llc_bank-closure.rst and runs/llc_data-closure.rst):** the bank was rebuilt to views with the ECO's clock steps; its complete sign-off run is SIGNOFF FAIL (setup -104.7 ps, hold -3.1 ps, 3 slew pins, clocks, record; DRC, LVS, routing and drop pass), worse than the figures below, because the second ECO round's hold buffers landed on SRAM write data. The top was rebuilt on 2.0 um M8 and M9 straps to detailed route (-46.3 ps, no marker, estimates); its ECO, GDS and sign-off have not run on this grid. The table below still gives the earlier pass.
+**Latest rebuild (commits 294feeb to 0396d9e, records at the end of runs/llc_bank-closure.rst and runs/llc_data-closure.rst):** the bank was rebuilt to views with the ECO's clock steps; its complete sign-off run is SIGNOFF FAIL (setup -104.7 ps, hold -3.1 ps, 3 slew pins; port-register skew now within its limit, so its pending row goes; DRC, LVS, routing and drop pass), worse than the figures below, because the second ECO round's hold buffers landed on SRAM write data. The top was rebuilt on 2.0 um M8 and M9 straps to detailed route (-46.3 ps, no marker, estimates); its ECO, GDS and sign-off have not run on this grid. The table below still gives the earlier pass.
 
 The RTL is frozen at commit 31a5976 (the bank's RTL is unchanged since
 36935e5). The die is 596.106 x 282.69 um and the bank outline 236.52 x
