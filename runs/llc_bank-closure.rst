@@ -232,3 +232,5 @@ first round's SRAM trim moved SRAM write hold onto the write data, and the
 second round mended it at setup's cost. This rebuild is worse than the
 first round alone (-17.8 ps); the next attempt limits the trim to the read
 side's need and sizes the write data's drivers instead of buffering them.
+
+The rebuilt bank's final layout (flow 294feeb) is in runs/llc_bank-final.png.

@@ -37,6 +37,9 @@ llc_data-closure           groute        31a5976  -109.2    -4,866    +10.0     
 llc_data-closure           cts           31a5976  +0.6      0         +8.1                                      banks within 8.8 ps
 llc_data-closure           groute        31a5976  -12.2     -20.0     +10.0      0                             37,870 instances
 llc_data-closure           droute        31a5976  -46.7     -275.4    -1.8       0         0                  7 passes, 1 h 14 min
+llc_bank-closure           ECO 1         36935e5  -17.8     -143.1    -41.3      0         0                  rebuild, flow 294feeb, clock steps
+llc_bank-closure           final         36935e5  -104.7    -757.2    -3.1       0         0                  sign-off FAIL, hold buffers on SRAM writes
+llc_data-closure           droute        31a5976  -46.3     -280.4    -1.7       0         0                  2.0 um M8/M9 grid, 40 min
 =========================  ============  =======  ========  ========  =========  ========  =====  ==========  =================================
 
 (a) 81538ef or 033de8d, see the record.
