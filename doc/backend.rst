@@ -27,8 +27,10 @@ Stage  Script           Output              Work
 11     ``droute.tcl``   ``11_droute.odb``   detailed route on eight threads, extraction
 11     ``eco.tcl``      ``11_eco.odb``      repair on the extracted wires, detailed route of the
                                             changed nets, extraction
-11     ``eco.tcl``      ``11_eco2.odb``     the bank only, a second round on the first round's
-                                            extracted wires
+11     ``eco.tcl``      ``11_eco2.odb``,    the bank only, further rounds, each on the extracted
+                        ``11_eco3.odb``     wires of the round before
+11     ``eco_vt.tcl``   ``11_eco4.odb``     flavour swaps on the routed database (the top's is
+                        (top ``11_eco2``)   ``11_eco2.odb``), no reroute, extraction
 12     ``finish.tcl``   ``12_final.odb``    fill, netlist, DEF, extraction, SPEF, SDC, picture, GDS
 -      ``views.tcl``    ``views/``          abstract LEF, one Liberty model per corner, the port
                                             registers' clock latency
@@ -174,14 +176,26 @@ complete sign-off run.
 
 One script serves every round: ``ECO_IN`` names the stage that it reads
 (database and parasitics) and ``ECO_OUT`` the stage that it writes. The bank
-takes two rounds. The first round's estimate of the rerouted nets read 22 to
+takes three rounds. The first round's estimate of the rerouted nets read 22 to
 27 ps of setup better than their extraction (run record Clock tree and routing
 of the bank, section Pass 3), and 42 pins of one set-select net stayed over
-the slew limit at FF. The second round reads the first round's extraction, so
-it repairs what the reroute changed. ``mk/backend.mk`` lists the rounds of
-each level, and the GDS stage reads the output of the last one (``ECO_LAST``).
-The top has one round (``make llc_data-eco``), so its GDS is made from
-``11_eco.odb``.
+the slew limit at FF. Each later round reads the round before's extraction,
+so it repairs what the reroute changed. Because every round reroutes every
+signal net, each one also moves the other paths by 10 to 30 ps, and the
+rounds do not converge on their own. The top has one round.
+
+The last stage of each level, ``eco_vt.tcl``, mends what the rounds leave
+without touching a wire. A cell and its twins in the other flavours share
+footprint and pins, so only the masters change and the nets are extracted
+again. Cells that drive a path within 10 ps of setup at SS go to SLVT, pass
+by pass, until no path is left. Cells on a path within 2 ps of hold at FF go
+to the next slower flavour (SLVT to LVT, LVT to RVT), the launching flop
+included, wherever setup through the cell keeps 30 ps. The driver of a pin
+over the slew limit goes to SLVT. Flops, clock gates and latches never go
+faster, and the lane's fixed stages are never swapped. Every swap is listed
+in ``reports/vt_swaps_STAGE.txt``. ``mk/backend.mk`` lists the rounds of
+each level, and the GDS stage reads the output of the last one
+(``ECO_LAST``).
 
 Routing
 -------

@@ -1,6 +1,7 @@
 # Each bit of a lane group gets a port buffer in the bay by the die edge and
-# a repeater in each further bay, in order from the port inward, and its
-# station register stands in the group's station box at the spine's edge.
+# a repeater in each further bay, all of the lane's master, in order from
+# the port inward, and its station register stands in the group's station
+# box at the spine's edge.
 # The cells are placed bit by bit in the order of the pins along the edge,
 # and fixed. The buffers and the wires between them are kept from repair;
 # the wire between the station and its repeater is left to it.
@@ -115,6 +116,7 @@ foreach {group bays station} $lane_repeaters {
         if {$port_buffer eq "" || [llength [$net getITerms]] != 1} {
             error "port $name has no single port buffer"
         }
+        $port_buffer swapMaster $lane_master
         set bay_slots [lindex $slots 0]
         place_in_bay $port_buffer bay_slots $y
         lset slots 0 $bay_slots

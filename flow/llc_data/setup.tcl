@@ -140,7 +140,11 @@ foreach {lower upper} [list $bank_south $centre_south $bank_north $bank_top] {
 # Each bit of the lane gets a port buffer in the bay at the die edge and a
 # repeater in each of the other two; the list gives each group's bays from
 # the port inward, and the box at the spine's edge that holds its station.
-set lane_buffer BUFx4f_ASAP7_75t_L
+# The stages are about 80 um apart and their delay is mostly the cell's at
+# SS: with BUFx4f in LVT and the port buffer left in RVT, each took 90 to
+# 104 ps and mesh_out missed its output budget by up to 28 ps, so every
+# stage is a BUFx6f in SLVT.
+set lane_buffer BUFx6f_ASAP7_75t_SL
 set lane_repeaters {}
 foreach {lower upper} $channels group {south centre north} {
     set bits [dict get {north 0:95 centre 96:191 south 192:287} $group]
