@@ -246,8 +246,8 @@ case handled, and "open" where nothing covers it yet.
        the die edge and centred on the M7 strap pairs about 76.7 and 163.1 um
        in from it. A bay is 6 um long and as tall as the channel, less the
        1 um macro halo where a bank is beside it. Each bit gets its port
-       buffer in the edge bay and a repeater in each of the other two, each
-       a BUFx6f in SLVT, inserted by script, placed in pin order, fixed and kept from repair
+       buffer in the edge bay and a repeater in each of the other two
+       (BUFx6f in SLVT on outputs, BUFx4f in LVT on inputs), inserted by script, placed in pin order, fixed and kept from repair
        with the wires between them. The stations stand within 12 um of the
        spine's edges, so the segments are about 3, 73, 86 and 80 um long. The
        rest of each bay is blocked, and M2 is closed in the channels outside

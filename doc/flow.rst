@@ -208,8 +208,9 @@ pairs, which stand every 10.8 um symmetric about the die's centre line, so
 the east bays mirror the west ones. The rest of each channel and the edge
 margins beside the banks are closed to cells. During placement
 ``flow/lane_repeaters.tcl`` takes the port buffer that ``buffer_ports`` gave
-each lane port and gives it the lane's master (``BUFx6f_ASAP7_75t_SL``),
-inserts a repeater of the same master in each further bay, and places the buffers bit by bit in the order of the pins, fixed and
+each lane port, inserts a repeater in each further bay (``BUFx6f_ASAP7_75t_SL``
+on outputs, whose port buffers become the same master, and
+``BUFx4f_ASAP7_75t_L`` on inputs), and places the buffers bit by bit in the order of the pins, fixed and
 kept from repair with the wires between them. It places and fixes the
 station registers in their boxes at the spine's edges in the same order, and
 then blocks what is left of each bay row. The global router takes no M2 in

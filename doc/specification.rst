@@ -253,8 +253,10 @@ channel. The first lies at the die edge, and the other two are centred on the
 M7 strap pairs about 76.7 and 163.1 um in from that edge. The east side
 mirrors the west. A bay is 6 um long and spans the channel's height, less the
 1 um macro halo where a bank is beside it. Each bit gets its port buffer in
-the bay at the die edge and a repeater in each of the other two, every stage
-a BUFx6f in SLVT. The
+the bay at the die edge and a repeater in each of the other two. On the
+output side every stage, the port buffer included, is a BUFx6f in SLVT,
+because the output budget is the tight one. The input side uses BUFx4f in
+LVT after the port buffer, and keeps their delay for hold at FF. The
 cells are placed bit by bit in the order of the pins and fixed, and repair may
 not change them or the wires between them. Only the wire from the last
 repeater to the station is left to repair. The rest of each bay's rows is
@@ -270,7 +272,7 @@ second repeater to station             about 80 um
 =====================================  ==================
 
 The smallest bay, in the centre channel, has 27 rows of 6 um, about 160 um
-of row. Its 96 buffers (BUFx6f, 0.54 um wide) take 52 um of it, which
+of row. Its 96 buffers (at most 0.54 um wide) take at most 52 um of it, which
 leaves room for the tap and end cells.
 
 The budget from a port to its station is about 350 ps. A 480 ps port delay

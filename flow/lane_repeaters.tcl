@@ -1,7 +1,8 @@
 # Each bit of a lane group gets a port buffer in the bay by the die edge and
-# a repeater in each further bay, all of the lane's master, in order from
-# the port inward, and its station register stands in the group's station
-# box at the spine's edge.
+# a repeater in each further bay, in order from the port inward, and its
+# station register stands in the group's station box at the spine's edge.
+# Repeaters take the master given for the port's direction, and an output's
+# port buffer takes it too.
 # The cells are placed bit by bit in the order of the pins along the edge,
 # and fixed. The buffers and the wires between them are kept from repair;
 # the wire between the station and its repeater is left to it.
@@ -9,16 +10,15 @@ source flow/ports.tcl
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set lane_master [[ord::get_db] findMaster $lane_buffer]
 
 proc lane_net {name} {
     global block
     odb::dbNet_create $block $name
 }
 
-proc lane_cell {name} {
-    global block lane_master
-    odb::dbInst_create $block $lane_master $name
+proc lane_cell {name master} {
+    global block
+    odb::dbInst_create $block [[ord::get_db] findMaster $master] $name
 }
 
 set caps {}
@@ -116,7 +116,10 @@ foreach {group bays station} $lane_repeaters {
         if {$port_buffer eq "" || [llength [$net getITerms]] != 1} {
             error "port $name has no single port buffer"
         }
-        $port_buffer swapMaster $lane_master
+        set master [dict get $lane_buffers [$bterm getIoType]]
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            $port_buffer swapMaster [[ord::get_db] findMaster $master]
+        }
         set bay_slots [lindex $slots 0]
         place_in_bay $port_buffer bay_slots $y
         lset slots 0 $bay_slots
@@ -128,7 +131,7 @@ foreach {group bays station} $lane_repeaters {
         set stages [list $port_buffer]
         set lane_nets [list $net]
         for {set bay 1} {$bay < [llength $bays]} {incr bay} {
-            set repeater [lane_cell lane_${stem}_$bay]
+            set repeater [lane_cell lane_${stem}_$bay $master]
             set between [lane_net lane_${stem}_${bay}_net]
             if {[$bterm getIoType] eq "INPUT"} {
                 set outer [[$stage findITerm Y] getNet]
