@@ -210,9 +210,11 @@ margins beside the banks are closed to cells. During placement
 ``flow/lane_repeaters.tcl`` takes the port buffer that ``buffer_ports`` gave
 each lane port, inserts a repeater in each further bay (``BUFx6f_ASAP7_75t_SL``
 on outputs, whose port buffers become the same master, and
-``BUFx4f_ASAP7_75t_L`` on inputs), and places the buffers bit by bit in the order of the pins, fixed and
-kept from repair with the wires between them. It places and fixes the
-station registers in their boxes at the spine's edges in the same order, and
+``BUFx4f_ASAP7_75t_L`` on inputs), and places the buffers bit by bit in the
+order of the pins, fixed and kept from repair with the wires between them.
+It places and fixes the station registers in their boxes at the spine's
+edges in the same order, with each output station's inverter beside its
+register as an ``INVx4_ASAP7_75t_SL``, kept with the wire that it drives, and
 then blocks what is left of each bay row. The global router takes no M2 in
 the channels outside the bays, at the first route and at the ECO's
 incremental one.

@@ -160,8 +160,12 @@ foreach {group bays station} $lane_repeaters {
             incr inserted
         }
 
-        # The station register. On an output it may drive the lane through
-        # an inverter, which is left to the placer, since repair resizes it.
+        # The station register, and on an output the inverter through which
+        # it may drive the lane. Left to repair, that inverter stayed an
+        # INVx1 for the 76 um to the first repeater, whose slew then broke
+        # the limit once routed, and repair cannot buffer ahead of a kept
+        # cell (RSZ-3006). So it takes a fixed master, stands by its
+        # register, and is kept with the net that it drives.
         if {[$bterm getIoType] eq "INPUT"} {
             set station_cells {}
             foreach term [[[$stage findITerm Y] getNet] getITerms] {
@@ -170,9 +174,13 @@ foreach {group bays station} $lane_repeaters {
                 }
             }
         } else {
-            set station_cells [lane_driver [[$stage findITerm A] getNet]]
-            if {![[[lindex $station_cells 0] getMaster] isSequential]} {
-                set station_cells [lane_driver [[[lindex $station_cells 0] findITerm A] getNet]]
+            set driver [lane_driver [[$stage findITerm A] getNet]]
+            set station_cells [list $driver]
+            if {![[$driver getMaster] isSequential]} {
+                $driver swapMaster [[ord::get_db] findMaster $lane_station_inverter]
+                lappend stages $driver
+                lappend lane_nets [[$driver findITerm Y] getNet]
+                set station_cells [list [lane_driver [[$driver findITerm A] getNet]] $driver]
             }
         }
         foreach cell $station_cells {

@@ -314,3 +314,27 @@ complete run (``--out build/signoff/llc_bank_pass``, 23 minutes) ended::
 
 The bank's views have not been written from this database yet, and the
 top's last run read the views of the third round.
+
+Rerun on the shared ECO loader and the extended swap stage (flow 988e58d)
+-------------------------------------------------------------------------
+
+The bank was rebuilt by ``make llc_bank-views`` from its clock tree, because
+cts.tcl, eco.tcl, flow/eco_common.tcl, flow/clock_tree.tcl and
+flow/eco_vt.tcl had changed since the passing run. The clock tree came out
+byte-identical, so global and detailed routing were not rerun, and the three
+ECO rounds and the swap stage gave the same figures as before::
+
+   11_eco   setup -16.0 ps   TNS -55.4 ps   hold -16.0 ps   (00:17)
+   11_eco2  setup -6.2 ps    TNS -6.2 ps    hold -13.4 ps   (00:43)
+   11_eco3  setup -14.0 ps   TNS -21.2 ps   hold +4.8 ps    (01:12)
+   eco_vt: pass 1, 14 cells to SLVT, setup wns SS 11.58 ps
+   eco_vt: pass 1, 0 cells slower, hold wns FF 4.81 ps
+
+The swap stage's database was byte-identical to the passing one, so the GDS
+stage was not rerun; the views were written again from it, one corner a
+session (port-register latency 277.6 ps at SS). The complete sign-off run
+in the default folder (``make``'s ``signoff run signoff/llc_bank.toml -j
+6``, 26 minutes) ended::
+
+   SIGNOFF PASS llc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   setup_slack_ns=0.011582 hold_slack_ns=0.004814 timed_endpoints=17396

@@ -47,6 +47,8 @@ llc_bank-closure           SLVT swap     36935e5  +11.58    0         +4.8      
 llc_data-closure           ECO, final    31a5976  -28.3     -47.6     -6.9       0         0      128,063     sign-off FAIL, see record
 llc_data-closure           cts           31a5976  +0.2      0         +8.1                                      bank latency from abstract
 llc_data-closure           groute        31a5976  -13.0     -27.7     +10.0      0                             flow 7722e42, not routed
+llc_bank-closure           ECO 1 to 3    36935e5  -14.0     -21.2     +4.8       0         0                  rerun at 988e58d, same figures
+llc_bank-closure           swap, final   36935e5  +11.58    0         +4.8       0         0      16,132      same 14 cells, SIGNOFF PASS
 =========================  ============  =======  ========  ========  =========  ========  =====  ==========  =================================
 
 (a) 81538ef or 033de8d, see the record.

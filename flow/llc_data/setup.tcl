@@ -143,11 +143,13 @@ foreach {lower upper} [list $bank_south $centre_south $bank_north $bank_top] {
 # The stages are about 80 um apart and their delay is mostly the cell's at
 # SS. With BUFx4f in LVT and the port buffer left in RVT, each took 90 to
 # 104 ps and mesh_out missed its output budget by up to 28 ps, so every
-# output stage, the port buffer included, is a BUFx6f in SLVT. The input
-# side met setup and needs its delay for hold at FF (a minimum input delay of
-# 0): in SLVT its stations wanted hold buffers that the spine beside them had
-# no room for, so it keeps BUFx4f in LVT and the port buffer as given.
+# output stage, the port buffer included, is a BUFx6f in SLVT, and the
+# station's inverter an INVx4 in SLVT. The input side met setup and keeps
+# its delay for hold at FF (a minimum input delay of 0), so it stays on
+# BUFx4f in LVT with the port buffer as given: in SLVT on both sides, the
+# top's tree could not legalise 70 of its hold buffers (DPL-0036).
 set lane_buffers {INPUT BUFx4f_ASAP7_75t_L OUTPUT BUFx6f_ASAP7_75t_SL}
+set lane_station_inverter INVx4_ASAP7_75t_SL
 set lane_repeaters {}
 foreach {lower upper} $channels group {south centre north} {
     set bits [dict get {north 0:95 centre 96:191 south 192:287} $group]
