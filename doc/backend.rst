@@ -192,7 +192,8 @@ by pass, until no path is left. Cells on a path within 2 ps of hold at FF go
 to the next slower flavour (SLVT to LVT, LVT to RVT), the launching flop
 included, wherever setup through the cell keeps 30 ps. The driver of a pin
 over the slew limit goes to SLVT. Flops, clock gates and latches never go
-faster, and the lane's fixed stages are never swapped. Every swap is listed
+faster. The mesh lane's fixed stages are swapped like any other cell, since
+a swap keeps their place and their wires. Every swap is listed
 in ``reports/vt_swaps_STAGE.txt``. ``mk/backend.mk`` lists the rounds of
 each level, and the GDS stage reads the output of the last one
 (``ECO_LAST``).

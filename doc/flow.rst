@@ -214,7 +214,9 @@ on outputs, whose port buffers become the same master, and
 order of the pins, fixed and kept from repair with the wires between them.
 It places and fixes the station registers in their boxes at the spine's
 edges in the same order, with each output station's inverter beside its
-register as an ``INVx4_ASAP7_75t_SL``, kept with the wire that it drives, and
+register as an ``INVx4_ASAP7_75t_SL`` and a ``BUFx2_ASAP7_75t_R`` in front
+of each input station's register, each kept with the wire from or to the
+nearest repeater, and
 then blocks what is left of each bay row. The global router takes no M2 in
 the channels outside the bays, at the first route and at the ECO's
 incremental one.

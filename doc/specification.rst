@@ -246,7 +246,8 @@ Each channel has two stations. The registers of station 1 stand within 12 um
 of the spine's west edge and those of station 2 within 12 um of its east
 edge, in a box that reaches 4 um above and below the channel. Where station 2
 drives the lane through an inverter, that cell is an INVx4 in SLVT and stands
-in the same box.
+in the same box. Each register of station 1 takes the lane through a BUFx2
+in RVT that stands beside it.
 
 Between a port and its station the lane passes three repeater bays in its
 channel. The first lies at the die edge, and the other two are centred on the
@@ -258,8 +259,10 @@ output side every stage, the port buffer included, is a BUFx6f in SLVT,
 because the output budget is the tight one. The input side uses BUFx4f in
 LVT after the port buffer, and keeps their delay for hold at FF. The
 cells are placed bit by bit in the order of the pins and fixed, and repair may
-not change them or the wires between them. On the input side only the wire
-from the last repeater to the station is left to repair. On the output side
+not change them or the wires between them. On the input side only the short
+wire from the station's buffer to its register is left to repair, because
+hold buffers on the 80 um from the last repeater were placed halfway along
+it, 40 um from any row, where they could not be legalised. On the output side
 the station's inverter and its wire to the first repeater are fixed too,
 because repair had left that inverter an INVx1, whose slew at the repeater
 broke the limit once routed. The rest of each bay's rows is

@@ -16,8 +16,7 @@ load_routed $eco_in
 set block [ord::get_db_block]
 write_summary ${eco_out}_before
 
-# driving cells on the data paths that miss the margin, the lane's fixed
-# stages aside
+# driving cells on the data paths that miss the margin
 proc failing_cells {margin {check max} {scene SS}} {
     sta::redirect_string_begin
     report_checks -path_delay $check -scenes $scene -group_path_count 100 -slack_max $margin -format full
@@ -26,11 +25,20 @@ proc failing_cells {margin {check max} {scene SS}} {
     foreach line [split $report "\n"] {
         if {![regexp {^\s*[-0-9.]+\s+[-0-9.]+\s+[v^]\s+(\S+/\S+)\s+\((\S+)\)$} $line -> pin master]} continue
         set term [sta::sta_to_db_pin [sta::find_pin $pin]]
-        if {[$term isOutputSignal] && ![[$term getInst] isDoNotTouch]} {
+        if {[$term isOutputSignal]} {
             dict set cells [[$term getInst] getName] [list $master $pin]
         }
     }
     return $cells
+}
+
+# Kept cells, such as the mesh lane's fixed stages, keep their place and
+# wires under a swap, so they are released for it and kept again.
+proc swap_cell {inst master} {
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $kept
 }
 
 set swapped {}
@@ -41,7 +49,7 @@ for {set pass 1} {$pass <= $most_passes} {incr pass} {
         if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
         set twin [[ord::get_db] findMaster ${stem}SL]
         if {$twin eq "NULL"} continue
-        [$block findInst $name] swapMaster $twin
+        swap_cell [$block findInst $name] $twin
         lappend swapped "$name $master"
         incr changed
     }
@@ -63,7 +71,7 @@ for {set pass 1} {$pass <= $most_passes} {incr pass} {
         set inst [$block findInst $name]
         set twin [[ord::get_db] findMaster $stem[dict get $slower $flavour]]
         if {$twin eq "NULL"} continue
-        $inst swapMaster $twin
+        swap_cell $inst $twin
         lappend swapped "$name $master"
         incr changed
     }
@@ -83,10 +91,10 @@ foreach line [split $report "\n"] {
         if {[$term getIoType] ne "OUTPUT"} continue
         set inst [$term getInst]
         set master [[$inst getMaster] getName]
-        if {[$inst isDoNotTouch] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $master] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
+        if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
         set twin [[ord::get_db] findMaster ${stem}SL]
         if {$twin eq "NULL"} continue
-        $inst swapMaster $twin
+        swap_cell $inst $twin
         lappend swapped "[$inst getName] $master"
         puts "eco_vt: [$inst getName] to SLVT for slew at $pin"
     }

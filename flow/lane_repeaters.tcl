@@ -160,19 +160,31 @@ foreach {group bays station} $lane_repeaters {
             incr inserted
         }
 
-        # The station register, and on an output the inverter through which
-        # it may drive the lane. Left to repair, that inverter stayed an
-        # INVx1 for the 76 um to the first repeater, whose slew then broke
-        # the limit once routed, and repair cannot buffer ahead of a kept
-        # cell (RSZ-3006). So it takes a fixed master, stands by its
-        # register, and is kept with the net that it drives.
+        # The station register with, on an input, a buffer of its own, and
+        # on an output the inverter through which it may drive the lane.
+        # Left to repair, that inverter stayed an INVx1 for the 76 um to the
+        # first repeater, whose slew then broke the limit once routed, and
+        # repair cannot buffer ahead of a kept cell (RSZ-3006). So it takes
+        # a fixed master, stands by its register, and is kept with the net
+        # that it drives.
         if {[$bterm getIoType] eq "INPUT"} {
+            set outer [[$stage findITerm Y] getNet]
+            set buffer [lane_cell lane_${stem}_station $lane_station_buffer]
+            set inner [lane_net lane_${stem}_station_net]
             set station_cells {}
-            foreach term [[[$stage findITerm Y] getNet] getITerms] {
-                if {[$term getIoType] eq "INPUT" && [[[$term getInst] getMaster] isSequential]} {
+            foreach term [$outer getITerms] {
+                if {[$term getIoType] ne "INPUT"} continue
+                if {[[[$term getInst] getMaster] isSequential]} {
                     lappend station_cells [$term getInst]
                 }
+                $term disconnect
+                $term connect $inner
             }
+            [$buffer findITerm A] connect $outer
+            [$buffer findITerm Y] connect $inner
+            lappend station_cells $buffer
+            lappend stages $buffer
+            lappend lane_nets $outer
         } else {
             set driver [lane_driver [[$stage findITerm A] getNet]]
             set station_cells [list $driver]

@@ -147,9 +147,13 @@ foreach {lower upper} [list $bank_south $centre_south $bank_north $bank_top] {
 # station's inverter an INVx4 in SLVT. The input side met setup and keeps
 # its delay for hold at FF (a minimum input delay of 0), so it stays on
 # BUFx4f in LVT with the port buffer as given: in SLVT on both sides, the
-# top's tree could not legalise 70 of its hold buffers (DPL-0036).
+# top's tree could not legalise 70 of its hold buffers (DPL-0036). Each
+# input station gets a buffer of its own in its box, which leaves repair only
+# the short wire from there to the register: hold buffers on the 80 um from
+# the last repeater were put halfway along it, 40 um from any row.
 set lane_buffers {INPUT BUFx4f_ASAP7_75t_L OUTPUT BUFx6f_ASAP7_75t_SL}
 set lane_station_inverter INVx4_ASAP7_75t_SL
+set lane_station_buffer BUFx2_ASAP7_75t_R
 set lane_repeaters {}
 foreach {lower upper} $channels group {south centre north} {
     set bits [dict get {north 0:95 centre 96:191 south 192:287} $group]
