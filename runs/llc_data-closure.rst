@@ -317,3 +317,56 @@ to the bank's delta register.
 Own checks on these databases: the scan flush of every chain at both levels
 and the four-state reset check pass, each with its bad case failing as it
 must. The final layout is in runs/llc_data-final.png.
+
+Mesh lane stages and station cells (flow 988e58d to a42ce14)
+------------------------------------------------------------
+
+The output misses of the last sign-off run sat on the mesh lane. Read at
+the top's global route of 7722e42, the worst path ran from the north-east
+station to ``mesh_out[35]`` through the station's inverter, two repeaters
+and the port buffer, about 80 um apart (x = 349.8, 430.6, 517.0 and
+590.4 um)::
+
+   lane_mesh_out_35__2/Y (BUFx4f_ASAP7_75t_L)   90.3 ps
+   lane_mesh_out_35__1/Y (BUFx4f_ASAP7_75t_L)   90.9 ps
+   output7888/Y (BUFx4_ASAP7_75t_R)            103.7 ps
+   mesh_out[35]  slack -13.0 ps
+
+By the kit's layer RC such a segment has about 12 ps of distributed wire
+delay on M4, so each stage was mostly the cell's own delay at SS. Four runs
+followed, each from synthesis because the lane is set in the top's setup
+file:
+
+=======  ==========================================  ===============================================
+Flow     Change                                      Result
+=======  ==========================================  ===============================================
+988e58d  every lane stage and port buffer a BUFx6f   tree stopped (DPL-0036): 1,744 hold buffers,
+         in SLVT                                     70 not legalised; not traced to their nets
+e5b70fa  output side only; the input side back to    global route -0.7 ps, detailed route -29.9 ps
+         BUFx4f in LVT and its RVT port buffer       (37 min 49 s, 0 markers); the ECO stopped in
+                                                     repair_design (RSZ-3006)
+2e6fc9e  each output station's inverter a fixed      global route stopped (DPL-0036) on two hold
+         INVx4 in SLVT, kept with its wire           buffers of mesh_in nets
+a42ce14  each input station's register behind a      global route -12.6 ps on the south input
+         fixed BUFx2 in RVT, kept with its wire      stations, hold +9.5 ps, no overflow
+=======  ==========================================  ===============================================
+
+At e5b70fa the repeaters had left the output side with slack, and repair had
+left every station inverter at INVx1 (270 in RVT, 18 in SLVT). Routed, the
+76 um from the inverter to the first repeater broke the slew limit on 52 of
+the first repeaters' inputs (worst 372.7 ps at ``lane_mesh_out_197__2/A``,
+101 pins in all at SS), and the ECO's repair_design stopped on the first of
+them::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'lane_mesh_out_102__2/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net net7675
+
+At 2e6fc9e the tree's placement estimate gave the mesh inputs +64.5 ps of
+setup and +16.7 ps of hold and the outputs +89.4 ps of setup. At global
+route the two hold buffers that could not be placed (hold19660 and
+hold19649, on the nets of ``mesh_in[159]`` and ``mesh_in[177]``) stood at
+x = 201.7 um, halfway between the last repeater (161.0 um) and the station
+register (241.8 um), in the closed channel 40 um from any row. The input
+station's own buffer leaves repair only the short wire beside the register.
+It cost the input side about 62 ps at SS, so the flavour-swap stage now also
+swaps the lane's kept cells (a42ce14), which keep their place and wires.

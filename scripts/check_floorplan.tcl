@@ -87,7 +87,9 @@ foreach {llx lly urx ury} $channel_boxes {
 
 # repeater bays: no cell in a channel, nothing in a bay but lane cells and
 # physical cells, and each bay holds one lane cell per bit of its group. A lane
-# cell is one that the lane script fixed: do-not-touch and locked.
+# cell is one that the lane script fixed: do-not-touch and locked. The only
+# lane cells outside the bays are the stations' own, one per bit in its
+# group's station box.
 if {[info exists lane_repeaters]} {
     proc dbu_box {box} {
         global units
@@ -99,13 +101,16 @@ if {[info exists lane_repeaters]} {
         lappend channels [dbu_box [list $llx $lly $urx $ury]]
     }
     set bays {}
+    set stations {}
     foreach {group group_bays station} $lane_repeaters {
         set needed [llength [ports_matching $group]]
         foreach bay $group_bays {
             lappend bays [list [dbu_box $bay] $group $needed]
         }
+        lappend stations [list [dbu_box $station] $group $needed]
     }
     set held [lrepeat [llength $bays] 0]
+    set station_held [lrepeat [llength $stations] 0]
 
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -137,10 +142,20 @@ if {[info exists lane_repeaters]} {
                 set home $index
             }
         }
+        if {$lane && $home < 0} {
+            for {set index 0} {$index < [llength $stations]} {incr index} {
+                lassign [lindex [lindex $stations $index] 0] llx lly urx ury
+                if {$llx <= $xmin && $xmax <= $urx && $lly <= $ymin && $ymax <= $ury} {
+                    lset station_held $index [expr {[lindex $station_held $index] + 1}]
+                    set home station
+                    break
+                }
+            }
+        }
         if {$lane} {
             if {$home < 0} {
-                fault "lane cell $name at ([um $xmin], [um $ymin]) lies in no bay"
-            } else {
+                fault "lane cell $name at ([um $xmin], [um $ymin]) lies in no bay and no station box"
+            } elseif {$home ne "station"} {
                 lset held $home [expr {[lindex $held $home] + 1}]
             }
         }
@@ -152,7 +167,13 @@ if {[info exists lane_repeaters]} {
             fault "the $group bay at ([um [lindex $box 0]], [um [lindex $box 1]]) holds $count lane cells, the group needs $needed"
         }
     }
-    puts "lane cells [tcl::mathop::+ {*}$held] in [llength $bays] bays"
+    foreach station $stations count $station_held {
+        lassign $station box group needed
+        if {$count != $needed} {
+            fault "the $group station box at ([um [lindex $box 0]], [um [lindex $box 1]]) holds $count lane cells, the group needs $needed"
+        }
+    }
+    puts "lane cells [tcl::mathop::+ {*}$held] in [llength $bays] bays, [tcl::mathop::+ {*}$station_held] in [llength $stations] station boxes"
 }
 
 # pins on their edges and layers
