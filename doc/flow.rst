@@ -118,6 +118,8 @@ pins:
 * a bay holds only lane cells (those that the lane script left fixed and
   kept from repair) and physical cells (taps, end cells and fillers), and
   exactly one lane cell per bit of its group;
+* every other lane cell (a station's buffer or inverter) lies in its group's
+  station box, exactly one per bit;
 * no bank M6 signal pin lies within the M6 spacing of a top supply shape on
   M6 between the bank's edge and the far side of the spine, with the pins
   taken through each bank instance, so in its own orientation.
