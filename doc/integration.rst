@@ -105,7 +105,11 @@ Clock           Period    Shift mode        Entry and loads
 
 ``ring_clk`` is asynchronous to ``clk``. Both clocks must run while their
 resets are asserted, because the resets act synchronously inside the block.
-The Liberty view gives the insertion delay from each clock pin. The top's
+The Liberty view gives the insertion delay from each clock pin. At SS the
+block's port registers are clocked 574.8 ps after ``clk`` on average (late
+arrival over 2,959 registers, written with the views of flow 08565af as
+``llc_data_clock.txt``), and the bank's own port registers 277.6 ps after
+its clock pin. The top's
 tree taps each bank's clock pin so that the bank's port registers are clocked
 at the mean arrival of the top's registers.
 

@@ -370,3 +370,58 @@ register (241.8 um), in the closed channel 40 um from any row. The input
 station's own buffer leaves repair only the short wire beside the register.
 It cost the input side about 62 ps at SS, so the flavour-swap stage now also
 swaps the lane's kept cells (a42ce14), which keep their place and wires.
+
+ECO, swap stage and GDS (flow 08565af)
+--------------------------------------
+
+The rebuild of a42ce14 was routed in 33 min 46 s with no marker and read
+-31.8 ps at SS, worst on ``mesh_in[197]`` into the south input station.
+Along that path the port buffer took 50.7 ps, the two repeaters 70.5 and
+98.4 ps and the station's buffer 98.6 ps, each with the wire before it,
+and the station registers were clocked 75 ps before the ports' reference.
+The ECO round (every signal net rerouted in 37 min 27 s, peak 29.3 GB)
+mended the other paths and the hold at FF but could not touch the lane's
+kept cells. The swap stage then took every stage of 47 input bits to SLVT
+(141 lane cells and their port buffers) with the rest of its 194 cells,
+and three slew drivers::
+
+   11_droute  setup -31.8 ps  TNS -427.4 ps  hold -2.8 ps
+   11_eco     setup -37.9 ps  TNS -336.6 ps  hold +6.2 ps   182 changed cells, 0 markers
+   eco_vt: pass 1, 194 cells to SLVT, setup wns SS 10.09 ps
+   eco_vt: pass 1, 0 cells slower, hold wns FF 6.22 ps
+   eco_vt: place13475 to SLVT for slew at place13475/Y (and two more)
+   11_eco2    setup +10.1 ps  TNS 0  hold +6.2 ps   197 cells swapped
+
+The final database reads the same (+10.1 ps at SS, worst ``rd_ready`` into
+the read output, +6.2 ps hold at FF), with the banks as their routed views.
+The layout is in runs/llc_data-final.png.
+
+Flat timing on the final netlists (the bank of the swap stage, this top;
+``make flat-timing``)::
+
+   func  SS setup wns +13.1 ps   0 endpoints   PASS
+   func  SS skew  worst 71.3 ps  spread 43.3 ps  limit 30 ps   FAIL
+   func  FF hold  wns +5.4 ps    0 endpoints   PASS
+   shift SS setup wns +408.4 ps                PASS
+   shift FF hold  met                          PASS
+
+=======  ==========  ==========  ==========  ==========
+Bank     Port mean   Top mean    Worst       Delay buffers at its pin
+=======  ==========  ==========  ==========  ==========
+u_bank0  558.1 ps    566.6 ps    37.3 ps     3
+u_bank1  524.1 ps    566.6 ps    71.3 ps     2
+u_bank2  553.6 ps    566.5 ps    41.7 ps     3
+u_bank3  567.4 ps    566.5 ps    27.9 ps     4
+=======  ==========  ==========  ==========  ==========
+
+Two causes stand behind the skew. The tree's placement estimate put
+u_bank1's port registers 12.0 ps after the top's mean with two delay buffers
+and u_bank3's 10.2 ps after it with four, but routed, u_bank1's clock pin is
+reached at 281.5 ps and u_bank3's at 327.2 ps (u_bank0 318.5, u_bank2
+313.5), from the same leaf. Against u_bank3, the estimate of the path to
+u_bank1 was about 48 ps too long; this was not traced further. Second, each bank's
+port registers lie up to 28 ps from their own mean (u_bank3, whose mean is
+within 1 ps of the top's, reads 27.9 ps), so a bank must sit within about
+2 ps of the top's mean to pass 30 ps, finer than one delay buffer (about
+34 ps). The bank's own spread of its port registers has to come down
+before the limit can be met.

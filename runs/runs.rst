@@ -49,6 +49,14 @@ llc_data-closure           cts           31a5976  +0.2      0         +8.1      
 llc_data-closure           groute        31a5976  -13.0     -27.7     +10.0      0                             flow 7722e42, not routed
 llc_bank-closure           ECO 1 to 3    36935e5  -14.0     -21.2     +4.8       0         0                  rerun at 988e58d, same figures
 llc_bank-closure           swap, final   36935e5  +11.58    0         +4.8       0         0      16,132      same 14 cells, SIGNOFF PASS
+llc_data-closure           cts           31a5976  -0.0      -0.0      +4.5                                      flow e5b70fa, lane outputs SLVT
+llc_data-closure           groute        31a5976  -0.7      -0.7      +0.3       0                             38,975 instances
+llc_data-closure           droute        31a5976  -29.9     -588.6    -9.1       0         0                  37 min 49 s; ECO stopped, RSZ-3006
+llc_data-closure           cts           31a5976  -1.4      -2.5      +6.7                                      flow 2e6fc9e, station inverters
+llc_data-closure           groute        31a5976                                                             stopped, DPL-0036 on 2 hold buffers
+llc_data-closure           cts           31a5976  -4.3      -4.3      +8.6                                      flow a42ce14, station buffers
+llc_data-closure           groute        31a5976  -12.6     -73.2     +9.5       0                             38,241 instances
+llc_data-closure           droute        31a5976  -31.8     -427.4    -2.8       0         0                  33 min 46 s, mesh_in worst
 =========================  ============  =======  ========  ========  =========  ========  =====  ==========  =================================
 
 (a) 81538ef or 033de8d, see the record.
