@@ -74,7 +74,7 @@ proc walk_forward {net} {
         set inst [$iterm getInst]
         switch [kind_of $inst] {
             repeater {
-                dict set repeaters [$inst getName] 1
+                dict set repeaters [$inst getName] $inst
                 set stations [expr {max($stations, [walk_forward [pin_net $inst isOutputSignal]])}]
             }
             register {
@@ -98,7 +98,7 @@ proc walk_backward {net} {
         set inst [$iterm getInst]
         switch [kind_of $inst] {
             repeater {
-                dict set repeaters [$inst getName] 1
+                dict set repeaters [$inst getName] $inst
                 return [walk_backward [pin_net $inst isInputSignal]]
             }
             register {
@@ -138,7 +138,7 @@ proc layer_lengths {} {
     dict map {layer length} $lengths { expr {$length / double($units)} }
 }
 
-proc row {label bank counts} {
+proc row {label bank key counts} {
     global repeaters slack
     set lengths [layer_lengths]
     set total [tcl::mathop::+ 0.0 {*}[dict values $lengths]]
@@ -150,16 +150,30 @@ proc row {label bank counts} {
     }
     set low [tcl::mathfunc::min {*}$counts]
     set high [tcl::mathfunc::max {*}$counts]
-    set bus [lindex $label 0]
     foreach kind {setup hold} {
-        if {![dict exists $slack $bus,$bank,$kind]} {
-            fail "the flat timing gave no $kind slack for $bus of $bank"
+        if {![dict exists $slack $key,$kind]} {
+            fail "the flat timing gave no $kind slack for [join [split $key ,]]"
         }
     }
-    list [lindex $label 1] $bank [llength $counts] [format %.2f [expr {$total / 1000.0}]] \
+
+    # On the lane the kept, locked cells are its own repeaters and station
+    # cells, and every other one passed is counted apart. The banks' buses
+    # have no kept cells, so their repeaters are not split.
+    set own [dict size $repeaters]
+    set others ""
+    if {[string match mesh,* $key]} {
+        set own 0
+        dict for {name inst} $repeaters {
+            if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "LOCKED"} {
+                incr own
+            }
+        }
+        set others [expr {[dict size $repeaters] - $own}]
+    }
+    list $label $bank [llength $counts] [format %.2f [expr {$total / 1000.0}]] \
         [expr {[llength $shares] ? [join $shares ", "] : "none"}] \
-        [expr {$low == $high ? $low : "$low to $high"}] [dict size $repeaters] \
-        [dict get $slack $bus,$bank,setup] [dict get $slack $bus,$bank,hold]
+        [expr {$low == $high ? $low : "$low to $high"}] $own $others \
+        [dict get $slack $key,setup] [dict get $slack $key,hold]
 }
 
 proc matches {name patterns} {
@@ -201,23 +215,27 @@ foreach {label patterns direction} $buses {
                 lappend counts [walk_forward [$iterm getNet]]
             }
         }
-        lappend rows [row $label $bank $counts]
+        lappend rows [row [lindex $label 1] $bank [lindex $label 0],$bank $counts]
     }
 }
 
-# mesh lane, from the west ports to the east ones
-set nets {}
-set repeaters {}
-set counts {}
-foreach bterm [$block getBTerms] {
-    if {[string match {mesh_in\[*} [$bterm getName]]} {
+# mesh lane, from the west ports to the east ones, a channel at a time
+foreach {channel low high} {north 0 95 centre 96 191 south 192 287} {
+    set nets {}
+    set repeaters {}
+    set counts {}
+    for {set bit $low} {$bit <= $high} {incr bit} {
+        set bterm [$block findBTerm "mesh_in\[$bit\]"]
+        if {$bterm eq "NULL"} {
+            fail "the routed database has no port mesh_in\[$bit\]"
+        }
         lappend counts [walk_forward [$bterm getNet]]
     }
+    lappend rows [row "mesh $channel" "" mesh,$channel $counts]
 }
-lappend rows [row {mesh {mesh lane}} - $counts]
 
 # reStructuredText table
-set heading {Bus Bank Bits {Wire (mm)} Layers Stations Repeaters {Setup (ps)} {Hold (ps)}}
+set heading {Bus Bank Bits {Wire (mm)} Layers Stations Repeaters {Other cells} {Setup (ps)} {Hold (ps)}}
 set widths [lmap title $heading { string length $title }]
 foreach line $rows {
     set widths [lmap width $widths cell $line { expr {max($width, [string length $cell])} }]
@@ -234,15 +252,29 @@ set text [list \
     "Bus table" \
     "=========" \
     "" \
-    "Each bus between a bank and the top has one row for each bank, and the mesh" \
-    "lane has one row for all its bits. A bus is followed from the bank pin, or" \
-    "from ``mesh_in``, through buffers and inverters on the top's routed wires." \
-    "Stations are the registers that a bit passes on that way, entering at D." \
-    "Repeaters are the buffers and inverters passed. The wire is the routed" \
-    "length of the nets passed, and a net shared by several banks counts in" \
-    "full for each. Slack is the worst of flat timing in functional mode on" \
-    "the paths through the bus, setup at SS and hold at FF. The status bus" \
-    "contains ``gate_done``, ``squash``, ``rb_*``, ``err_*`` and ``inj_used``." \
+    "Each bus between a bank and the top has one row for each bank. The mesh" \
+    "lane has one row for each of its three channels: north carries bits 0 to" \
+    "95 of ``mesh_in`` and ``mesh_out``, centre bits 96 to 191 and south bits" \
+    "192 to 287. A bus is followed from the bank pin, or from ``mesh_in``," \
+    "through buffers and inverters on the top's routed wires. Stations are the" \
+    "registers that a bit passes on that way, entering at D. The wire is the" \
+    "routed length of the nets passed, and a net shared by several banks" \
+    "counts in full for each." \
+    "" \
+    "On a bank's bus the repeaters are all the buffers and inverters passed," \
+    "and the column of other cells is left empty. On the lane the repeaters" \
+    "are its own cells, which are kept from repair and locked in place: on" \
+    "each side of the spine a port buffer and two repeaters (``lane_*``) for" \
+    "each bit, the buffer ahead of each input station (``lane_*_station``) and" \
+    "the inverter through which each output station drives the lane. The" \
+    "other cells are the rest of the buffers and inverters passed on the lane:" \
+    "one inverter per bit from synthesis between the stations, and the cells" \
+    "that repair added, hold buffers among them." \
+    "" \
+    "Slack is the worst of flat timing in functional mode on the paths through" \
+    "the bus, or through the channel's stations and ``mesh_out`` ports, setup" \
+    "at SS and hold at FF. The status bus contains ``gate_done``, ``squash``," \
+    "``rb_*``, ``err_*`` and ``inj_used``." \
     "" \
     $rule [line $heading] $rule]
 foreach cells $rows {

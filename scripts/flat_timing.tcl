@@ -168,12 +168,26 @@ foreach {bus patterns} $buses {
     }
 }
 
-# the mesh lane's stations are the registers behind mesh_in and ahead of
-# mesh_out
-set first [get_fanout -from [get_ports {mesh_in[*]}] -endpoints_only -flat -only_cells]
-set second [get_fanin -to [get_ports {mesh_out[*]}] -startpoints_only -flat -only_cells]
-set stations [get_pins -of_objects [concat $first $second] -filter "lib_pin_name == D"]
-puts $handle "mesh - $check [worst_slack [concat $stations [get_ports {mesh_out[*]}]]]"
+# The mesh lane's stations are the registers behind mesh_in and ahead of
+# mesh_out. Each channel carries a third of the lane and gets its own line.
+set channels {north {0 95} centre {96 191} south {192 287}}
+foreach {channel bits} $channels {
+    lassign $bits low high
+    set inputs {}
+    set outputs {}
+    foreach port [concat [get_ports {mesh_in[*]}] [get_ports {mesh_out[*]}]] {
+        if {[regexp {^mesh_(in|out)\[(\d+)\]$} [get_name $port] -> side bit] && $bit >= $low && $bit <= $high} {
+            lappend [dict get {in inputs out outputs} $side] $port
+        }
+    }
+    if {[llength $inputs] != $high - $low + 1 || [llength $outputs] != $high - $low + 1} {
+        fail "the $channel channel of the mesh lane lacks ports"
+    }
+    set first [get_fanout -from $inputs -endpoints_only -flat -only_cells]
+    set second [get_fanin -to $outputs -startpoints_only -flat -only_cells]
+    set stations [get_pins -of_objects [concat $first $second] -filter "lib_pin_name == D"]
+    puts $handle "mesh $channel $check [worst_slack [concat $stations $outputs]]"
+}
 close $handle
 
 # The worst path through each bus of each bank, split at the bank's edge:
