@@ -425,3 +425,31 @@ within 1 ps of the top's, reads 27.9 ps), so a bank must sit within about
 2 ps of the top's mean to pass 30 ps, finer than one delay buffer (about
 34 ps). The bank's own spread of its port registers has to come down
 before the limit can be met.
+
+Complete sign-off on the final database (flow 08565af)
+------------------------------------------------------
+
+The complete sign-off run (sign-off command, -j 8, 55 minutes, the bank's
+run of the same session in the default folder) passed every check of the
+design and failed only where the records had fallen behind::
+
+   PASS  slack, electrical, clocks, ir, routing, drc, lvs, equiv, gatesim, bench, mutants (and 13 more)
+   FAIL  electrical  nothing fails under the pending row llc_data:electrical: remove the row
+   FAIL  slack       nothing fails under the pending row llc_data:slack: remove the row
+   FAIL  levels      nothing fails under the pending row llc_data:levels: remove the row
+   FAIL  record      setup_slack_ns: 0.012229, recorded as -0.028255 (within 0.0178)
+   figures: setup_slack_ns=0.012229 hold_slack_ns=0.006217 power_mw=377.9 cell_area_um2=5274.1
+   SIGNOFF FAIL llc_data (not signed off): 26 passed; failed: slack, electrical, levels, record
+
+The pending rows had been removed from the working copy after the run had
+read them. The figures are now in runs/signoff.csv, and a second complete
+run was started on the same database.
+
+=====================  ==========================  ===========================
+Sign-off figure        Flow 3586796                Flow 08565af
+=====================  ==========================  ===========================
+Setup at SS            -28.3 ps, 7 mesh_out ports  +12.23 ps
+Hold at FF             -6.9 ps, 15 endpoints       +6.22 ps
+Slew at SS             8 pins over 320 ps          met
+Levels                 the bank's FAIL run         met
+=====================  ==========================  ===========================
