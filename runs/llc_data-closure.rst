@@ -453,3 +453,12 @@ Hold at FF             -6.9 ps, 15 endpoints       +6.22 ps
 Slew at SS             8 pins over 320 ps          met
 Levels                 the bank's FAIL run         met
 =====================  ==========================  ===========================
+
+The second complete run (sign-off command, -j 12, 36 minutes) ended::
+
+   PASS  record       19 of 19 items passed
+   port_skew 31.9 ps, clock slew 54.2 ps at TT, static drop 1.253 % (8.77 mV), 0 router markers, 0 DRC violations
+   SIGNOFF PASS llc_data: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff`` then wrote the views of both levels, with the SPEF of each
+corner from these runs, under build/handoff.

@@ -58,7 +58,7 @@ llc_data-closure           cts           31a5976  -4.3      -4.3      +8.6      
 llc_data-closure           groute        31a5976  -12.6     -73.2     +9.5       0                             38,241 instances
 llc_data-closure           droute        31a5976  -31.8     -427.4    -2.8       0         0                  33 min 46 s, mesh_in worst
 llc_data-closure           ECO 1         31a5976  -37.9     -336.6    +6.2       0         0                  37 min 27 s, lane kept
-llc_data-closure           swap, final   31a5976  +10.1     0         +6.2       0         0                  197 swaps; sign-off slack met
+llc_data-closure           swap, final   31a5976  +10.1     0         +6.2       0         0                  197 swaps; SIGNOFF PASS
 =========================  ============  =======  ========  ========  =========  ========  =====  ==========  =================================
 
 (a) 81538ef or 033de8d, see the record.

@@ -24,14 +24,9 @@ their repeater bays, between the banks and along the north and south edges.
 
 **`llc_bank` is signed off: SIGNOFF PASS** (complete sign-off run in the
 default folder on its final database, rebuilt by the flow of 988e58d with
-the same figures as before). **`llc_data` is not yet signed off.** Its complete sign-off run on the
-final database of 08565af passed every check of the design (slack,
-electrical, clocks, static drop, routing, DRC, LVS, equivalence, bench and
-mutants among them) and ended SIGNOFF FAIL only on its bookkeeping: three
-pending rows with nothing left under them (slack, electrical, levels) and
-the recorded setup figure (+12.2 ps against -28.3 ps). The rows are removed
-and the figures recorded, and a second complete run had not ended when this
-was written. Flat timing meets
+the same figures as before). **`llc_data` is signed off: SIGNOFF PASS** (second complete sign-off run
+on the final database of 08565af; the first failed only on three stale
+pending rows and the recorded setup figure). Flat timing meets
 setup and hold in both modes but fails its port-register skew limit (71.3 ps
 against 30 ps). Every open miss stands in signoff/pending. Figures marked
 SRAM-based rest on the SRAMs' typical-only views and are estimates.
@@ -48,11 +43,11 @@ since 2366c0e and 7722e42), unless the row says otherwise.
 | Bank layout | legal placement, grid, no marker, open or short, DRC, LVS | all pass | bank SIGNOFF PASS |
 | Bank electrical, clocks | Liberty and SDC limits, port-register skew, clock slew | all pass | bank SIGNOFF PASS |
 | Bank static drop | 0.8% of the 3% share | passes (0.378% VDD, 0.398% VSS before the ECO rounds; the grid is unchanged by them) | bank SIGNOFF PASS, runs/llc_bank-closure.rst |
-| Core clock, top | setup at SS and hold at FF met | setup +12.23 ps, hold +6.22 ps, in both modes | top sign-off run, runs/llc_data-closure.rst |
-| Top electrical, clocks | Liberty limits, port-register skew, clock slew | pass | top sign-off run |
-| Top layout | no marker, open or short, DRC, LVS | pass: 0 router markers, DRC on 348 of 1,740 windows, LVS | top sign-off run |
-| Top static drop | 2.2% | passes | top sign-off run, SRAM-based power |
-| Levels | the top reads a bank that passes | passes (bank SIGNOFF PASS in the default folder) | top sign-off run |
+| Core clock, top | setup at SS and hold at FF met | setup +12.23 ps, hold +6.22 ps, in both modes | top SIGNOFF PASS, runs/llc_data-closure.rst |
+| Top electrical, clocks | Liberty limits, port-register skew, clock slew | pass: port skew 31.9 ps (at most 44.45), clock slew 54.2 ps at TT (at most 60) | top SIGNOFF PASS |
+| Top layout | no marker, open or short, DRC, LVS | pass: 0 router markers, DRC with no judged marker on 348 of 1,740 windows, LVS | top SIGNOFF PASS |
+| Top static drop | 2.2% | 1.253% worst (8.77 mV) | top SIGNOFF PASS, SRAM-based power |
+| Levels | the top reads a bank that passes | passes (bank SIGNOFF PASS in the default folder) | top SIGNOFF PASS |
 | Flat timing | met, port-register skew within 30 ps | func setup +13.1 ps, func hold +5.4 ps, shift setup +408.4 ps and hold met; skew 71.3 ps (u_bank1's port registers 42.5 ps before the top's mean) | `make flat-timing`, runs/llc_data-closure.rst |
 | Port budgets | one set for all four banks | doc/budgets_flat.inc from the flat run: every bus met, the tightest the read bus of u_bank1 (+13.1 ps setup) | `make budgets` |
 | Read latency | 6 cycles, equal for every bank (7 at most) | 6 cycles on every READ of the workload | bench `test=workload` |
@@ -71,15 +66,13 @@ since 2366c0e and 7722e42), unless the row says otherwise.
 The records are at the end of runs/llc_bank-closure.rst and
 runs/llc_data-closure.rst, and every run is a row of runs/runs.rst.
 
-Closed: the bank at SIGNOFF PASS, rebuilt on the current flow; the mesh
+Closed: both levels at SIGNOFF PASS, the bank rebuilt on the current flow; the mesh
 lane's output budget (SLVT output stages and fixed station cells); the
 top's slew and hold misses (flavour swaps on the routed database);
 flat setup and hold; the own checks except flat timing's skew; the bus
 table with one row per mesh channel.
 
 Open:
-- The top's second complete sign-off run, which needs nothing more than the
-  removed rows and the recorded figures to end in SIGNOFF PASS.
 - Flat port-register skew, 71.3 ps against 30 ps. u_bank1's clock pin is
   reached 45.7 ps before u_bank3's, through two delay buffers where its
   neighbours have three and four, which the tree's placement estimate chose;
@@ -87,8 +80,11 @@ Open:
   bank must sit within about 2 ps of the top's mean, finer than one delay
   buffer. The bank's spread has to come down first.
 - Release 1.0: no clean `make signoff` run from an empty `build/` has been
-  made and nothing is tagged; `make handoff` has not been run on these
-  databases.
+  made and nothing is tagged. `make handoff` was run on these databases and
+  the two passing runs (11 files a level under build/handoff, with their
+  manifests), which is not yet the release's clean run.
+- The guard in flat_timing.tcl against a mesh channel that lacks ports has
+  not been tried on a bad input.
 - Known weaknesses: each full reroute of an ECO round moves paths by 10 to
   30 ps, so the rounds do not converge and the last misses are closed by
   the flavour swap; the eco.tcl delay-buffer loop repeats `move_sinks` of
