@@ -17,24 +17,26 @@ summary) are procedures in ``flow/backend.tcl``.
 Stages
 ------
 
-=====  ===============  ==================  ========================================================
-Stage  Script           Output              Work
-=====  ===============  ==================  ========================================================
-9      ``cts.tcl``      ``9_cts.odb``       register tree, clock gates, SRAM branch, constraints
-                                            again, setup and hold repair, detailed placement
-10     ``groute.tcl``   ``10_groute.odb``   pin access, global route, electrical, setup and hold
-                                            repair on the routed wires, incremental route
-11     ``droute.tcl``   ``11_droute.odb``   detailed route on eight threads, extraction
-11     ``eco.tcl``      ``11_eco.odb``      repair on the extracted wires, detailed route of the
-                                            changed nets, extraction
-11     ``eco.tcl``      ``11_eco2.odb``,    the bank only, further rounds, each on the extracted
-                        ``11_eco3.odb``     wires of the round before
-11     ``eco_vt.tcl``   ``11_eco4.odb``     flavour swaps on the routed database (the top's is
-                        (top ``11_eco2``)   ``11_eco2.odb``), no reroute, extraction
-12     ``finish.tcl``   ``12_final.odb``    fill, netlist, DEF, extraction, SPEF, SDC, picture, GDS
--      ``views.tcl``    ``views/``          abstract LEF, one Liberty model per corner, the port
-                                            registers' clock latency
-=====  ===============  ==================  ========================================================
+=====  ===================  ==================  ========================================================
+Stage  Script               Output              Work
+=====  ===================  ==================  ========================================================
+9      ``cts.tcl``          ``9_cts.odb``       register tree, clock gates, SRAM branch, constraints
+                                                again, setup and hold repair, detailed placement
+10     ``groute.tcl``       ``10_groute.odb``   pin access, global route, electrical, setup and hold
+                                                repair on the routed wires, incremental route
+11     ``droute.tcl``       ``11_droute.odb``   detailed route on eight threads, extraction
+11     ``eco.tcl``          ``11_eco.odb``      repair on the extracted wires, detailed route of the
+                                                changed nets, extraction
+11     ``eco.tcl``          ``11_eco2.odb``,    the bank only, further rounds, each on the extracted
+                            ``11_eco3.odb``     wires of the round before
+11     ``clock_align.tcl``  ``11_align.odb``    the top only, flavours of each bank's own clock
+                                                buffers on the extracted wires, no reroute
+11     ``eco_vt.tcl``       ``11_eco4.odb``     flavour swaps on the routed database (the top's is
+                            (top ``11_eco2``)   ``11_eco2.odb``), no reroute, extraction
+12     ``finish.tcl``       ``12_final.odb``    fill, netlist, DEF, extraction, SPEF, SDC, picture, GDS
+-      ``views.tcl``        ``views/``          abstract LEF, one Liberty model per corner, the port
+                                                registers' clock latency
+=====  ===================  ==================  ========================================================
 
 Each stage writes its figures to ``reports/STAGE.txt``: setup WNS and TNS at
 SS, hold WNS at FF and the instance count, and after routing the router's
@@ -118,13 +120,22 @@ each bank's clock pin to the insertion delay in the bank's timing views. The
 port budgets need something else, namely the bank's port registers clocked
 at the mean arrival of the top's registers. The latency from the bank's
 clock pin to its port registers is written by the bank's views
-(``llc_bank_clock.txt``, section Views) and given in the top's setup
-(``block_port_latency``). After the tree is built, a bank whose port
-registers arrive more than 10 ps before the top's mean gets delay buffers in
+(``llc_bank_clock.txt``, section Views). The tree stage reads it from the
+bank's abstract, whose figure (276.8 ps late at SS) lies within 1 ps of the
+routed bank's. The reference is the mean late arrival of the top registers
+that exchange data with the bank, as in the port budgets and in flat
+timing's skew check, and not the mean of every top register, which lay 19.5
+ps later on the top of 08565af. After the tree is built, a bank whose port
+registers arrive more than 10 ps before that mean gets delay buffers in
 front of its clock pin, one at a time, and one that arrives more than 10 ps
 after it takes its clock from higher up the tree, one buffer at a time. A
-step that takes the bank further from the mean is undone. The log gives each
-bank's offset from the mean.
+step that takes the bank further from the mean is undone. The banks' clock
+pins load the leaves that they share, so a bank moved behind a buffer speeds
+up the other banks on its leaf. On 08565af, u_bank3's four buffers moved
+u_bank1, aligned before it, 49 ps earlier, and flat timing then read u_bank1
+42.5 ps early. The banks are therefore aligned again, pass by pass, until no
+bank changes (four passes at most). The log gives each bank's offset in
+every pass.
 
 Timing repair
 -------------
@@ -183,6 +194,24 @@ the slew limit at FF. Each later round reads the round before's extraction,
 so it repairs what the reroute changed. Because every round reroutes every
 signal net, each one also moves the other paths by 10 to 30 ps, and the
 rounds do not converge on their own. The top has one round.
+
+On the top, ``clock_align.tcl`` then sets each bank's clock on the
+extracted wires. The port registers of a bank spread from 29 ps before to
+27 ps after their own mean at SS, and flat timing allows 30 ps between any of
+them and the mean of the top registers that exchange data with the bank. The
+bank must therefore sit within a few ps of that mean, which is finer than
+one delay buffer (about 18 ps) and finer than the tree stage's estimate,
+which routing moved by about 10 ps against the top's registers. The stage
+times the design at SS alone, midway between early and late as flat timing
+does, since with the fast corner loaded the early arrival would be the fast
+corner's. For each bank it takes the buffers from the clock pin up to the
+first one that also drives something else, tries every choice of flavour
+(RVT, LVT, SLVT) on them, and keeps the one that puts the bank's earliest and
+latest port registers nearest to the mean. A flavour step on one buffer
+moves the pin by about +9 ps (RVT) or -5 ps (SLVT) against LVT. The wires
+stay as routed, so the parasitics carry over. The bank's earliest, mean and
+latest port register come from its views (``llc_bank_clock.txt``). Each
+bank's figures before and after stand in ``reports/clock_align_11_align.txt``.
 
 The last stage of each level, ``eco_vt.tcl``, mends what the rounds leave
 without touching a wire. A cell and its twins in the other flavours share
@@ -252,6 +281,8 @@ constraints are read with ``set_driving_cell`` turned off, because
 into every arc. The SS session also writes the abstract LEF and copies the
 netlist, SPEF, SDC and GDS beside it. It writes as well the mean clock
 latency of the block's port registers at SS (``views/NAME_clock.txt``), to
-which the parent's tree taps the block's clock pin. Port registers are those
+which the parent's tree taps the block's clock pin, and the same registers'
+mean, earliest and latest arrival midway between early and late, to which
+the parent's clock alignment sets it. Port registers are those
 that an input reaches or from which an output is reached, the clock, reset
 and scan ports aside.

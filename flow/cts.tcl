@@ -1,5 +1,6 @@
 source flow/backend.tcl
 source flow/clock_tree.tcl
+source flow/block_clock.tcl
 
 load_corners $::env(INPUT)
 set block [ord::get_db_block]
@@ -310,9 +311,14 @@ if {[llength $pairs]} {
 # Hardened blocks. The tree builder balances a block's clock pin to the
 # insertion delay in its view, but what the port budgets need is the block's
 # port registers, whose latency inside the block (block_port_latency, from
-# the block's own run) differs from that, meeting this level's registers. A
-# block clocked early gets delay buffers in front of its pin; one clocked late
-# climbs the tree, a buffer at a time, while that brings it nearer.
+# the block's own run) differs from that, meeting the registers of this
+# level that exchange data with the block. A block clocked early gets delay
+# buffers in front of its pin; one clocked late climbs the tree, a buffer at
+# a time, while that brings it nearer. The blocks' clock pins load the
+# leaves that they share, so a block taken off a leaf behind a buffer
+# speeds up the others there: on the top, u_bank3's four buffers moved
+# u_bank1 49 ps earlier after it had been aligned. The blocks are therefore
+# aligned again until none of them changes.
 set level_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set term [sta::sta_to_db_pin $pin]
@@ -324,52 +330,67 @@ foreach lef $block_lefs {
     dict set block_port_latency [file rootname [file tail $lef]] [read_port_latency [file rootname $lef]_clock.txt]
 }
 if {[dict size $block_port_latency]} {
+    set neighbours [dict create]
+    set delay_count [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $block_port_latency [[$inst getMaster] getName]]} {
+            dict set neighbours [$inst getName] [block_neighbours [$inst getName]]
+            dict set delay_count [$inst getName] 0
+        }
+    }
     proc block_offset {inst latency} {
-        global level_pins
+        global neighbours
         estimate_parasitics -placement
         set pin [get_pins [$inst getName]/clk]
-        expr {[get_property $pin arrival_max_rise] + $latency - [mean_arrival $level_pins]}
+        expr {[get_property $pin arrival_max_rise] + $latency - [mean_arrival [dict get $neighbours [$inst getName]]]}
     }
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {![dict exists $block_port_latency $master]} continue
-        set latency [dict get $block_port_latency $master]
-        set clock_pin [$inst findITerm clk]
-        set offset [block_offset $inst $latency]
-        set index 0
-        while {$offset < -$tolerance} {
-            set input [$clock_pin getNet]
-            lassign [$clock_pin getAvgXY] found x y
-            set delay [add_clock_buffer [$inst getName]_clock_delay_[incr index] $x $y]
-            [$delay findITerm A] connect $input
-            $clock_pin disconnect
-            $clock_pin connect [[$delay findITerm Y] getNet]
-            set next [block_offset $inst $latency]
-            if {abs($next) > abs($offset)} {
+    set most_passes 4
+    for {set pass 1} {$pass <= $most_passes} {incr pass} {
+        set changed 0
+        dict for {name pins} $neighbours {
+            set inst [$block findInst $name]
+            set latency [dict get $block_port_latency [[$inst getMaster] getName]]
+            set clock_pin [$inst findITerm clk]
+            set offset [block_offset $inst $latency]
+            while {$offset < -$tolerance} {
+                set input [$clock_pin getNet]
+                lassign [$clock_pin getAvgXY] found x y
+                dict incr delay_count $name
+                set delay [add_clock_buffer ${name}_clock_delay_[dict get $delay_count $name] $x $y]
+                [$delay findITerm A] connect $input
                 $clock_pin disconnect
-                $clock_pin connect $input
-                set net [[$delay findITerm Y] getNet]
-                odb::dbInst_destroy $delay
-                odb::dbNet_destroy $net
-                break
+                $clock_pin connect [[$delay findITerm Y] getNet]
+                set next [block_offset $inst $latency]
+                if {abs($next) > abs($offset)} {
+                    $clock_pin disconnect
+                    $clock_pin connect $input
+                    set net [[$delay findITerm Y] getNet]
+                    odb::dbInst_destroy $delay
+                    odb::dbNet_destroy $net
+                    break
+                }
+                set offset $next
+                incr changed
             }
-            set offset $next
-        }
-        while {$offset > $tolerance} {
-            set chain [ancestors [$clock_pin getNet]]
-            if {[llength $chain] < 2} break
-            set lower [$clock_pin getNet]
-            $clock_pin disconnect
-            $clock_pin connect [lindex $chain 1]
-            set next [block_offset $inst $latency]
-            if {abs($next) > abs($offset)} {
+            while {$offset > $tolerance} {
+                set chain [ancestors [$clock_pin getNet]]
+                if {[llength $chain] < 2} break
+                set lower [$clock_pin getNet]
                 $clock_pin disconnect
-                $clock_pin connect $lower
-                break
+                $clock_pin connect [lindex $chain 1]
+                set next [block_offset $inst $latency]
+                if {abs($next) > abs($offset)} {
+                    $clock_pin disconnect
+                    $clock_pin connect $lower
+                    break
+                }
+                set offset $next
+                incr changed
             }
-            set offset $next
+            puts [format "block %s, pass %d: port registers %.1f ps from the mean of its %d neighbours" \
+                $name $pass [block_offset $inst $latency] [llength $pins]]
         }
-        puts [format "block %s: port registers %.1f ps from this level's mean" [$inst getName] [block_offset $inst $latency]]
+        if {!$changed} break
     }
     remove_idle_buffers
 }

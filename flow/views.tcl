@@ -23,6 +23,17 @@ write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$c
 if {$corner eq "SS"} {
     write_port_latency $views/${top}_clock.txt
 
+    # the same registers midway between early and late, as flat timing and
+    # the port budgets read them, for the parent's clock alignment
+    set arrivals [lmap pin [port_register_clock_pins] {
+        expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
+    }]
+    set handle [open $views/${top}_clock.txt a]
+    puts $handle [format "port register arrival SS mid %.1f ps, from %.1f to %.1f ps" \
+        [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals]}] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    close $handle
+
     write_abstract_lef -bloat_occupied_layers $views/$top.lef.new
     split_supply_straps $views/$top.lef.new M6 [dict get $grid_straps M5 pitch]
     file copy -force $out_dir/12_final.v $views/$top.v

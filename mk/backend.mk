@@ -7,7 +7,7 @@ define backend_block
 $(1)_BACKEND_ENV := BLOCK=$(1) SETUP=flow/$(1)/setup.tcl OUT_DIR=build/$(1)
 $(1)_BACKEND_COMMON := flow/platform.tcl flow/common.tcl flow/backend.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc $(3)
 
-build/$(1)/9_cts.sum: FORCE $(2) flow/cts.tcl flow/clock_tree.tcl $$($(1)_BACKEND_COMMON)
+build/$(1)/9_cts.sum: FORCE $(2) flow/cts.tcl flow/clock_tree.tcl flow/block_clock.tcl $$($(1)_BACKEND_COMMON)
 	$$(call flow_sum)
 build/$(1)/9_cts.odb: build/$(1)/9_cts.sum
 	$$(call backend_stage,$(1),cts,9_cts,INPUT=$(2))
@@ -46,7 +46,7 @@ endef
 
 # one ECO round of block $(1): from stage $(2) to stage $(3), by flow/$(5).tcl
 define eco_round
-build/$(1)/$(3).sum: FORCE build/$(1)/$(2).odb flow/$(5).tcl flow/eco_common.tcl flow/clock_tree.tcl $$($(1)_BACKEND_COMMON) $(4)
+build/$(1)/$(3).sum: FORCE build/$(1)/$(2).odb flow/$(5).tcl flow/eco_common.tcl flow/clock_tree.tcl $$($(5)_DEPS) $$($(1)_BACKEND_COMMON) $(4)
 	$$(call flow_sum)
 build/$(1)/$(3).odb: build/$(1)/$(3).sum
 	$$(call backend_stage,$(1),$(5),$(3),ECO_IN=$(2) ECO_OUT=$(3) $$($(1)_LATE_ENV))
@@ -61,7 +61,7 @@ endef
 # tree; its ECO, GDS and views read the routed bank's views instead, so that
 # a bank closed by ECO reruns only those stages of the top.
 LLC_BANK_ABSTRACT := $(addprefix build/llc_bank/abstract/llc_bank,.lef _SS.lib _TT.lib _FF.lib _clock.txt)
-LLC_BANK_TIMING := $(addprefix build/llc_bank/views/llc_bank,.lef _SS.lib _TT.lib _FF.lib .gds)
+LLC_BANK_TIMING := $(addprefix build/llc_bank/views/llc_bank,.lef _SS.lib _TT.lib _FF.lib .gds _clock.txt)
 $(filter-out %.lef,$(LLC_BANK_TIMING)): build/llc_bank/views/llc_bank.lef
 	@test -f $@
 llc_data_LATE_ENV := BANK_VIEWS=build/llc_bank/views
@@ -71,9 +71,11 @@ llc_data_LATE_ENV := BANK_VIEWS=build/llc_bank/views
 # previous one's extracted wires, because each reroute moves neighbouring
 # wires, which its estimate does not see: on the rebuilt bank the second
 # round's estimate of +15.6 ps setup and +10.1 ps hold came out at -6.2 and
-# -13.4 ps routed. The SLVT swap after the last round reroutes nothing.
+# -13.4 ps routed. The SLVT swap after the last round reroutes nothing, nor
+# does the top's clock alignment of the banks ahead of it.
+clock_align_DEPS := flow/block_clock.tcl
 $(eval $(call backend_block,llc_bank,build/llc_bank/8_stitch.odb,,,11_droute:11_eco 11_eco:11_eco2 11_eco2:11_eco3 11_eco3:11_eco4:eco_vt))
-$(eval $(call backend_block,llc_data,build/llc_data/8_stitch.odb,$(LLC_BANK_ABSTRACT),$(LLC_BANK_TIMING),11_droute:11_eco 11_eco:11_eco2:eco_vt))
+$(eval $(call backend_block,llc_data,build/llc_data/8_stitch.odb,$(LLC_BANK_ABSTRACT),$(LLC_BANK_TIMING),11_droute:11_eco 11_eco:11_align:clock_align 11_align:11_eco2:eco_vt))
 
 # supply sources of the top at its bumps, for the sign-off command
 .PHONY: bumps

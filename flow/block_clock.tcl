@@ -1,0 +1,45 @@
+# Clock pins of this level's registers that exchange data with a hardened
+# block, the reference of its port budgets and of flat timing's skew check.
+# The block's reset reaches nearly every register, so it makes no neighbour.
+# Supply pins are left out, since get_fanin stops with a segmentation fault
+# on them.
+proc block_neighbours {inst_name} {
+    set registers [dict create]
+    foreach pin [all_registers -rise_clock clk -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+        dict set registers [get_full_name $cell] $pin
+    }
+    set into {}
+    set out_of {}
+    foreach pin [get_pins $inst_name/*] {
+        set name [get_property $pin lib_pin_name]
+        if {$name in {clk rst} || [string match scan_* $name]} continue
+        if {[[sta::sta_to_db_pin $pin] getSigType] in {POWER GROUND}} continue
+        switch [get_property $pin direction] {
+            input { lappend into $pin }
+            output { lappend out_of $pin }
+        }
+    }
+    set found [dict create]
+    foreach pin [concat [get_fanin -to $into -startpoints_only] [get_fanout -from $out_of -endpoints_only]] {
+        if {[get_property $pin is_port]} continue
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $registers $name]} {
+            dict set found $name [dict get $registers $name]
+        }
+    }
+    return [dict values $found]
+}
+
+# the block's port registers midway between early and late at SS: their
+# mean, earliest and latest, from the block's views
+proc read_port_arrival {file} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {![regexp {mid (-?[0-9.]+) ps, from (-?[0-9.]+) to (-?[0-9.]+) ps} $text -> mean low high]} {
+        error "no port register arrival in $file"
+    }
+    return [dict create mean $mean low $low high $high]
+}

@@ -1,0 +1,111 @@
+source flow/common.tcl
+source flow/clock_tree.tcl
+source flow/block_clock.tcl
+
+# Each hardened block's clock is set on the extracted wires, so that its
+# port registers lie as evenly as they can around the mean arrival of this
+# level's registers that exchange data with it. The tree stage aligns the
+# blocks on its own estimate, which routing moved by up to 10 ps against the
+# top's registers, and a bank's port registers spread from 29 ps before to
+# 27 ps after their own mean, against 30 ps of skew allowed.
+#
+# Only the flavour of the block's own clock buffers changes (from its clock
+# pin up to the first buffer that also drives something else), so the wires
+# stay as routed. Arrivals are taken at SS alone, midway between early and
+# late, as flat timing and the port budgets read them; with the fast corner
+# loaded as well, the early arrival would be the fast corner's.
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+read_views
+read_libs SS
+read_db $out_dir/$eco_in.odb
+read_spef $out_dir/$eco_in.spef
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+
+proc mid_arrival {pin} {
+    expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
+}
+
+# the block's earliest and latest port register against the neighbours' mean
+proc block_extremes {name arrival mean} {
+    set clock [mid_arrival [get_pins $name/clk]]
+    list [expr {$clock + [dict get $arrival low] - $mean}] [expr {$clock + [dict get $arrival high] - $mean}]
+}
+
+proc worst_of {extremes} {
+    tcl::mathfunc::max {*}[lmap value $extremes { expr {abs($value)} }]
+}
+
+set flavours {R L SL}
+set most_buffers 5
+set aligned [dict create]
+foreach lef $block_lefs {
+    set master_name [file rootname [file tail $lef]]
+    set arrival [read_port_arrival [file rootname $lef]_clock.txt]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        set name [$inst getName]
+        set neighbours [block_neighbours $name]
+        set mean [expr {[tcl::mathop::+ 0.0 {*}[lmap pin $neighbours { mid_arrival $pin }]] / [llength $neighbours]}]
+
+        # the block's own buffers, nearest the pin first
+        set chain {}
+        set net [[$inst findITerm clk] getNet]
+        while {[llength $chain] < $most_buffers} {
+            set driver [driver_of $net]
+            if {$driver eq "" || ![regexp {^(BUFx[0-9a-z]+_ASAP7_75t_)(R|L|SL)$} [[$driver getMaster] getName]]} break
+            if {[llength [$net getITerms]] != 2} break
+            lappend chain $driver
+            set net [[$driver findITerm A] getNet]
+        }
+        set before [lmap buffer $chain { [$buffer getMaster] getName }]
+        set before_extremes [block_extremes $name $arrival $mean]
+
+        # every choice of flavours, each timed
+        set best $before
+        set best_worst [worst_of $before_extremes]
+        set choices [expr {int(pow([llength $flavours], [llength $chain]))}]
+        for {set choice 0} {$choice < $choices} {incr choice} {
+            set masters {}
+            set code $choice
+            foreach buffer $chain {
+                regexp {^(.*_ASAP7_75t_)} [[$buffer getMaster] getName] -> stem
+                lappend masters $stem[lindex $flavours [expr {$code % [llength $flavours]}]]
+                set code [expr {$code / [llength $flavours]}]
+            }
+            foreach buffer $chain master $masters {
+                $buffer swapMaster [[ord::get_db] findMaster $master]
+            }
+            set worst [worst_of [block_extremes $name $arrival $mean]]
+            if {$worst < $best_worst - 0.05} {
+                set best $masters
+                set best_worst $worst
+            }
+        }
+        foreach buffer $chain master $best {
+            $buffer swapMaster [[ord::get_db] findMaster $master]
+        }
+        dict set aligned $name [list $arrival $mean $before_extremes $before $best]
+    }
+}
+
+# figures once every block is set, since a block's first buffer loads the
+# leaf that it may share with another
+set lines {}
+dict for {name found} $aligned {
+    lassign $found arrival mean before_extremes before best
+    lappend lines [format "%-8s %d buffers, neighbours %.1f ps, port registers %+.1f to %+.1f ps before, %+.1f to %+.1f ps after, buffers %s -> %s" \
+        $name [llength $before] $mean {*}$before_extremes {*}[block_extremes $name $arrival $mean] \
+        [join [lmap master $before { regsub {.*_75t_} $master {} }] ,] \
+        [join [lmap master $best { regsub {.*_75t_} $master {} }] ,]]
+}
+set handle [open $out_dir/reports/clock_align_$eco_out.txt w]
+puts $handle [join $lines "\n"]
+close $handle
+puts [join $lines "\n"]
+
+# same wires, so the extraction carries over
+save_stage $eco_out
+file copy -force $out_dir/$eco_in.spef $out_dir/$eco_out.spef
