@@ -63,7 +63,7 @@ ECO reruns only those stages of the top. As in the placement flow, a stage
 reruns only when the content of one of its inputs changes. Every session uses
 the setup file's four threads, except detailed routing and the ECO, whose
 scripts set eight for the whole session. ``make signoff`` runs the sign-off
-command with eight jobs.
+command with twelve jobs.
 
 Clock tree
 ----------

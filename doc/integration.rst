@@ -111,7 +111,7 @@ arrival over 2,959 registers, written with the views of flow 08565af as
 ``llc_data_clock.txt``), and the bank's own port registers 277.6 ps after
 its clock pin. The top's
 tree taps each bank's clock pin so that the bank's port registers are clocked
-at the mean arrival of the top's registers.
+at the mean arrival of the top registers that exchange data with that bank.
 
 Resets
 ------

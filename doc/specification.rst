@@ -343,11 +343,13 @@ Clocking
 ``clk`` enters on the north edge of the spine and runs a trunk down the spine.
 Each bank's clock pin is at its bus corner, so the four pins lie within a few
 tens of microns of the die centre. The top's tree taps each bank's clock pin
-so that the bank's port registers are clocked at the mean arrival of the
-top's registers. The latency from the pin to the port registers inside the
-bank comes from the bank's views. A bank clocked early gets delay buffers in
-front of its pin, and one clocked late takes its clock from higher up the
-tree. The store SRAMs' clock pins are taken off the net before the tree is
+so that the bank's port registers are clocked at the mean arrival of the top
+registers that exchange data with that bank. The latency from the pin to the
+port registers inside the bank comes from the bank's views. A bank clocked
+early gets delay buffers in front of its pin, and one clocked late takes its
+clock from higher up the tree. Once the top is routed, the flavours of each
+bank's own clock buffers are chosen so that the bank's earliest and latest
+port registers lie as evenly as they can around that mean. The store SRAMs' clock pins are taken off the net before the tree is
 built and hang on a branch of their own. The branch taps the ungated register
 tree, with delay buffers in front of it, so that the latest SRAM is clocked
 as near the registers' median as it can be without passing it (chapter Clock

@@ -27,7 +27,18 @@ repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_10_groute_timing.rpt
+
+# The incremental route lacks the first route's passes that remove overflow.
+# On the top of 3e94df7 it stopped on congestion (GRT-0116) after 484 hold
+# buffers, where a full route of the same placement had no overflow, so the
+# block is then routed again in full.
+if {[catch {global_route -end_incremental -congestion_report_file $reports/congestion_10_groute_timing.rpt} message]} {
+    if {![string match *GRT-0116* $message]} {
+        error $message
+    }
+    puts "groute: the incremental route left congestion, routed again in full"
+    global_route -congestion_report_file $reports/congestion_10_groute_timing.rpt -verbose
+}
 check_placement -verbose -report_file_name $reports/check_placement_10_groute.txt
 global_connect
 check_supplies

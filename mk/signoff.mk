@@ -1,6 +1,6 @@
 # every level to GDS, then the sign-off command and the project's own
 # checks; make -k runs them all whatever fails first
-SIGNOFF_CORES := 8
+SIGNOFF_CORES := 12
 
 .PHONY: signoff signoff-llc_bank signoff-llc_data own-checks
 signoff: signoff-llc_data own-checks
