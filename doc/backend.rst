@@ -17,26 +17,28 @@ summary) are procedures in ``flow/backend.tcl``.
 Stages
 ------
 
-=====  ===================  ==================  ========================================================
-Stage  Script               Output              Work
-=====  ===================  ==================  ========================================================
-9      ``cts.tcl``          ``9_cts.odb``       register tree, clock gates, SRAM branch, constraints
-                                                again, setup and hold repair, detailed placement
-10     ``groute.tcl``       ``10_groute.odb``   pin access, global route, electrical, setup and hold
-                                                repair on the routed wires, incremental route
-11     ``droute.tcl``       ``11_droute.odb``   detailed route on eight threads, extraction
-11     ``eco.tcl``          ``11_eco.odb``      repair on the extracted wires, detailed route of the
-                                                changed nets, extraction
-11     ``eco.tcl``          ``11_eco2.odb``,    the bank only, further rounds, each on the extracted
-                            ``11_eco3.odb``     wires of the round before
-11     ``clock_align.tcl``  ``11_align.odb``    the top only, flavours of each bank's own clock
-                                                buffers on the extracted wires, no reroute
-11     ``eco_vt.tcl``       ``11_eco4.odb``     flavour swaps on the routed database (the top's is
-                            (top ``11_eco2``)   ``11_eco2.odb``), no reroute, extraction
-12     ``finish.tcl``       ``12_final.odb``    fill, netlist, DEF, extraction, SPEF, SDC, picture, GDS
--      ``views.tcl``        ``views/``          abstract LEF, one Liberty model per corner, the port
-                                                registers' clock latency
-=====  ===================  ==================  ========================================================
+=====  ====================  ==================  ========================================================
+Stage  Script                Output              Work
+=====  ====================  ==================  ========================================================
+9      ``cts.tcl``           ``9_cts.odb``       register tree, clock gates, SRAM branch, constraints
+                                                 again, setup and hold repair, detailed placement
+10     ``groute.tcl``        ``10_groute.odb``   pin access, global route, electrical, setup and hold
+                                                 repair on the routed wires, incremental route
+11     ``droute.tcl``        ``11_droute.odb``   detailed route on eight threads, extraction
+11     ``block_delays.tcl``  ``11_blocks.odb``   the top only, each bank's delay buffers counted again
+                                                 on the extracted wires, incremental global route
+11     ``eco.tcl``           ``11_eco.odb``      repair on the extracted wires, detailed route of the
+                                                 changed nets, extraction
+11     ``eco.tcl``           ``11_eco2.odb``,    the bank only, further rounds, each on the extracted
+                             ``11_eco3.odb``     wires of the round before
+11     ``clock_align.tcl``   ``11_align.odb``    the top only, flavours of each bank's own clock
+                                                 buffers on the extracted wires, no reroute
+11     ``eco_vt.tcl``        ``11_eco4.odb``     flavour swaps on the routed database (the top's is
+                             (top ``11_eco2``)   ``11_eco2.odb``), no reroute, extraction
+12     ``finish.tcl``        ``12_final.odb``    fill, netlist, DEF, extraction, SPEF, SDC, picture, GDS
+-      ``views.tcl``         ``views/``          abstract LEF, one Liberty model per corner, the port
+                                                 registers' clock latency
+=====  ====================  ==================  ========================================================
 
 Each stage writes its figures to ``reports/STAGE.txt``: setup WNS and TNS at
 SS, hold WNS at FF and the instance count, and after routing the router's
@@ -195,7 +197,19 @@ so it repairs what the reroute changed. Because every round reroutes every
 signal net, each one also moves the other paths by 10 to 30 ps, and the
 rounds do not converge on their own. The top has one round.
 
-On the top, ``clock_align.tcl`` then sets each bank's clock on the
+On the top, ``block_delays.tcl`` first counts each bank's delay buffers
+again on the wires of detailed routing. Routing clocked the banks of 3cdf4b5
+8 to 13 ps later against the top's registers than the tree stage's
+estimate, and u_bank1 and u_bank3, which the tree stage had left 11 ps late,
+came out 24 ps late, more than the flavours of their own buffers can take
+back. A late bank loses the delay buffer in front of its pin, and an early
+one gains one, while that brings the middle of its port registers nearer to
+the mean of the top registers that exchange data with it. New buffers are
+legalised among the locked cells, and the rewired nets get an incremental
+global route and are routed in detail by the ECO round, with every other
+net. The counts stand in ``reports/block_delays_11_blocks.txt``.
+
+After the ECO round, ``clock_align.tcl`` sets each bank's clock on the
 extracted wires. The port registers of a bank spread from 29 ps before to
 27 ps after their own mean at SS, and flat timing allows 30 ps between any of
 them and the mean of the top registers that exchange data with the bank. The

@@ -43,3 +43,13 @@ proc read_port_arrival {file} {
     }
     return [dict create mean $mean low $low high $high]
 }
+
+proc mid_arrival {pin} {
+    expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
+}
+
+# the block's earliest and latest port register against the neighbours' mean
+proc block_extremes {name arrival mean} {
+    set clock [mid_arrival [get_pins $name/clk]]
+    list [expr {$clock + [dict get $arrival low] - $mean}] [expr {$clock + [dict get $arrival high] - $mean}]
+}

@@ -4,15 +4,15 @@ source flow/block_clock.tcl
 
 # Each hardened block's clock is set on the extracted wires, so that its
 # port registers lie as evenly as they can around the mean arrival of this
-# level's registers that exchange data with it. The tree stage aligns the
-# blocks on its own estimate, which routing moved by up to 10 ps against the
-# top's registers, and a bank's port registers spread from 29 ps before to
-# 27 ps after their own mean, against 30 ps of skew allowed.
+# level's registers that exchange data with it. Whole delay buffers (about
+# 20 ps each) leave a block up to 10 ps off, and a bank's port registers
+# spread from 29 ps before to 27 ps after their own mean, against 30 ps of
+# skew allowed.
 #
 # Only the flavour of the block's own clock buffers changes (from its clock
 # pin up to the first buffer that also drives something else), so the wires
 # stay as routed. Arrivals are taken at SS alone, midway between early and
-# late, as flat timing and the port budgets read them; with the fast corner
+# late, as flat timing and the port budgets read them. With the fast corner
 # loaded as well, the early arrival would be the fast corner's.
 set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
@@ -23,16 +23,6 @@ read_spef $out_dir/$eco_in.spef
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
-
-proc mid_arrival {pin} {
-    expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
-}
-
-# the block's earliest and latest port register against the neighbours' mean
-proc block_extremes {name arrival mean} {
-    set clock [mid_arrival [get_pins $name/clk]]
-    list [expr {$clock + [dict get $arrival low] - $mean}] [expr {$clock + [dict get $arrival high] - $mean}]
-}
 
 proc worst_of {extremes} {
     tcl::mathfunc::max {*}[lmap value $extremes { expr {abs($value)} }]
