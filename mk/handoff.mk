@@ -4,7 +4,7 @@
 HANDOFF_DIR := build/handoff
 
 .PHONY: handoff handoff-bad
-handoff:
+handoff: llc_bank-views llc_data-views
 	python3 scripts/handoff.py llc_bank build/llc_bank/views build/signoff/llc_bank $(HANDOFF_DIR)/llc_bank
 	python3 scripts/handoff.py llc_data build/llc_data/views build/signoff/llc_data $(HANDOFF_DIR)/llc_data
 

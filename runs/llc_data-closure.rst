@@ -462,3 +462,87 @@ The second complete run (sign-off command, -j 12, 36 minutes) ended::
 
 ``make handoff`` then wrote the views of both levels, with the SPEF of each
 corner from these runs, under build/handoff.
+
+Bank clock alignment (flow 3e94df7 to 8c4ef29)
+----------------------------------------------
+
+The skew of 08565af was traced in a copy of the tree stage that timed the
+four clock pins after each step. The banks' clock pins load the leaves
+that they share: u_bank1 and u_bank3 hang on one leaf, and when u_bank3 got
+its four delay buffers, after u_bank1 had been aligned, the leaf lost
+u_bank3's pin load and u_bank1 moved 49 ps earlier::
+
+   start u_bank1 (offset -37.9 ps)   u_bank1 299.0 ps   u_bank3 290.0 ps
+   end   u_bank1                     u_bank1 348.6 ps   u_bank3 262.2 ps
+   end   u_bank3                     u_bank1 299.7 ps   u_bank3 345.8 ps
+
+Two smaller errors added to it. The tree stage measured against the mean
+of every top register (586.1 ps late at SS on the final top), while flat
+timing measures against the 2,889 top registers that exchange data with the
+banks (566.5 ps midway between early and late, 605.8 ps late). And the
+tree's estimate is not the routed clock: routed, the banks came 8 to 13 ps
+later against those registers than the tree stage had put them.
+
+Three changes were made, each judged on the databases before the next:
+
+=======  ==================================================  ==========================================
+Flow     Change                                              Result
+=======  ==================================================  ==========================================
+3e94df7  tree stage: banks aligned pass by pass until none    converges in three passes, +1.0, +11.4,
+         changes, against the registers that exchange data   -2.2, +10.7 ps on the estimate
+         with each bank
+3e94df7  new stage after the ECO round: flavours of each     on the ECO database of 08565af, three
+         bank's own clock buffers chosen on the extracted    banks within 28.3 ps, u_bank1 (two
+         wires at SS, midway between early and late           buffers) still at 55 ps
+8c4ef29  new stage before the ECO round: a bank's delay      u_bank1 and u_bank3, 24 ps late after
+         buffer taken away or added on the extracted wires   routing, lose one buffer each
+=======  ==================================================  ==========================================
+
+The bank's views now give the mid arrival of its port registers (mean
+258.7 ps, from 229.9 to 285.5 ps after its clock pin), which the two new
+stages read. Run on the detailed route of the release run, the flavour
+stage alone would have left u_bank1 and u_bank3 at 34.0 and 33.0 ps, with
+every one of their five buffers in SLVT; that led to the third change.
+
+The release run (runs/release.rst) built the top on 8c4ef29. Its stages on
+the banks' clocks read::
+
+   block u_bank0..3, pass 3   +1.0  +11.4  -2.2  +10.7 ps from the mean of 2,889 neighbours (estimate)
+   11_droute                  port registers centred +10.9  +24.1  +6.3  +23.0 ps (extracted)
+   11_blocks                  delay buffers +0  -1  +0  -1
+   11_eco                     setup -37.0 ps  TNS -308.9 ps  hold +6.8 ps   0 markers, 34 min 29 s
+   11_align   u_bank0  -28.4 to +27.2 ps   buffers L,L,L,L -> SL,SL,L,SL
+              u_bank1  -28.1 to +27.5 ps   buffers L,L,L,L -> L,SL,R,SL
+              u_bank2  -27.2 to +28.4 ps   buffers L,L,L,L -> SL,R,SL,SL
+              u_bank3  -27.8 to +27.8 ps   buffers L,L,L,L -> SL,SL,L,R
+   11_eco2                    setup +10.3 ps  hold +6.8 ps   200 cells swapped
+
+Flat timing on the final netlists of that run (``make flat-timing``)::
+
+   func  SS setup wns +4.8 ps    0 endpoints   PASS
+   func  SS skew  worst 29.2 ps  spread 1.2 ps  limit 30 ps   PASS
+   func  FF hold  wns +5.4 ps    0 endpoints   PASS
+   shift SS setup wns +404.8 ps                PASS
+   shift FF hold  wns +9.0 ps                  PASS
+
+=======  ==================  ==================  ==================  ==================
+Bank     Worst, 08565af      Worst, 8c4ef29      Port mean           Top mean
+=======  ==================  ==================  ==================  ==================
+u_bank0  37.3 ps             28.0 ps             564.2 ps            563.0 ps
+u_bank1  71.3 ps             28.0 ps             564.3 ps            563.0 ps
+u_bank2  41.7 ps             29.2 ps             565.4 ps            562.9 ps
+u_bank3  27.9 ps             28.6 ps             564.8 ps            563.0 ps
+=======  ==================  ==================  ==================  ==================
+
+The alignment stage predicted 28.4 ps at worst, and flat timing reads the
+banks' port means about 1 ps later than the bank's views give, because the
+bank sees a real clock slew at its pin. The margin to the limit is 0.8 ps,
+and what limits it is each bank's own spread of its port registers (from 29
+ps before to 27 ps after their mean, the write buffer's slot 0 leaves early
+and the delta register's high half late). Bringing that spread in, for
+instance by the same flavour alignment on the bank's gated leaves, would
+widen the margin; it has not been tried.
+
+Setup in flat timing fell from +13.1 to +4.8 ps, because the banks are now
+clocked at the top's registers and no longer up to 42 ps early, which had
+given the read buses that much more time.

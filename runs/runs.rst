@@ -59,6 +59,10 @@ llc_data-closure           groute        31a5976  -12.6     -73.2     +9.5      
 llc_data-closure           droute        31a5976  -31.8     -427.4    -2.8       0         0                  33 min 46 s, mesh_in worst
 llc_data-closure           ECO 1         31a5976  -37.9     -336.6    +6.2       0         0                  37 min 27 s, lane kept
 llc_data-closure           swap, final   31a5976  +10.1     0         +6.2       0         0                  197 swaps; SIGNOFF PASS
+llc_data-closure           groute        31a5976  -12.3     -82.3     +4.2       0                             flow 3cdf4b5, full reroute
+llc_data-closure           droute        31a5976  -29.7     -498.8    -9.4       0         0                  35 min 52 s, release run
+llc_data-closure           ECO 1         31a5976  -37.0     -308.9    +6.8       0         0                  bank delay buffers recounted
+llc_data-closure           swap, final   31a5976  +10.3     0         +6.8       0         0                  flat skew 29.2 ps; SIGNOFF PASS
 =========================  ============  =======  ========  ========  =========  ========  =====  ==========  =================================
 
 (a) 81538ef or 033de8d, see the record.

@@ -16,26 +16,26 @@ east edge.
 
 ![routed top](runs/llc_data-final.png)
 
-The routed top (flow 08565af): the four banks around the 120 um spine, the
+The routed top (flow 8c4ef29, release run): the four banks around the 120 um spine, the
 store pair at the spine's north end, and the mesh lane's channels, with
 their repeater bays, between the banks and along the north and south edges.
 
 ## State
 
-**`llc_bank` is signed off: SIGNOFF PASS** (complete sign-off run in the
-default folder on its final database, rebuilt by the flow of 988e58d with
-the same figures as before). **`llc_data` is signed off: SIGNOFF PASS** (second complete sign-off run
-on the final database of 08565af; the first failed only on three stale
-pending rows and the recorded setup figure). Flat timing meets
-setup and hold in both modes but fails its port-register skew limit (71.3 ps
-against 30 ps). Every open miss stands in signoff/pending. Figures marked
-SRAM-based rest on the SRAMs' typical-only views and are estimates.
+**`llc_bank` is signed off: SIGNOFF PASS. `llc_data` is signed off:
+SIGNOFF PASS.** Both verdicts, the project's own checks and flat timing
+(port-register skew 29.2 ps against 30 ps) come from the release run of
+runs/release.rst, which began from an empty `build/` at 3e94df7 and was
+resumed twice, on 3cdf4b5 and 8c4ef29, so that every result comes from the
+inputs of 8c4ef29. An uninterrupted run of one commit has not been made,
+and `v1.0` is not tagged. Figures marked SRAM-based rest on the SRAMs'
+typical-only views and are estimates.
 
 The RTL is frozen at commit 31a5976 (the bank's RTL is unchanged since
 36935e5). The die is 596.106 x 282.69 um and the bank outline 236.52 x
 126.36 um, within the outline goals of the limits. Every figure below comes
-from the databases of flow 08565af (the bank's stages unchanged in content
-since 2366c0e and 7722e42), unless the row says otherwise.
+from the release run's databases (flow 8c4ef29) unless the row says
+otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -43,12 +43,12 @@ since 2366c0e and 7722e42), unless the row says otherwise.
 | Bank layout | legal placement, grid, no marker, open or short, DRC, LVS | all pass | bank SIGNOFF PASS |
 | Bank electrical, clocks | Liberty and SDC limits, port-register skew, clock slew | all pass | bank SIGNOFF PASS |
 | Bank static drop | 0.8% of the 3% share | passes (0.378% VDD, 0.398% VSS before the ECO rounds; the grid is unchanged by them) | bank SIGNOFF PASS, runs/llc_bank-closure.rst |
-| Core clock, top | setup at SS and hold at FF met | setup +12.23 ps, hold +6.22 ps, in both modes | top SIGNOFF PASS, runs/llc_data-closure.rst |
+| Core clock, top | setup at SS and hold at FF met | setup +10.27 ps, hold +6.79 ps, in both modes | top SIGNOFF PASS, runs/release.rst |
 | Top electrical, clocks | Liberty limits, port-register skew, clock slew | pass: port skew 31.9 ps (at most 44.45), clock slew 54.2 ps at TT (at most 60) | top SIGNOFF PASS |
 | Top layout | no marker, open or short, DRC, LVS | pass: 0 router markers, DRC with no judged marker on 348 of 1,740 windows, LVS | top SIGNOFF PASS |
 | Top static drop | 2.2% | 1.253% worst (8.77 mV) | top SIGNOFF PASS, SRAM-based power |
 | Levels | the top reads a bank that passes | passes (bank SIGNOFF PASS in the default folder) | top SIGNOFF PASS |
-| Flat timing | met, port-register skew within 30 ps | func setup +13.1 ps, func hold +5.4 ps, shift setup +408.4 ps and hold met; skew 71.3 ps (u_bank1's port registers 42.5 ps before the top's mean) | `make flat-timing`, runs/llc_data-closure.rst |
+| Flat timing | met, port-register skew within 30 ps | func setup +4.8 ps, func hold +5.4 ps, shift setup +404.8 ps, shift hold +9.0 ps; skew 29.2 ps | `make flat-timing`, runs/llc_data-closure.rst |
 | Port budgets | one set for all four banks | doc/budgets_flat.inc from the flat run: every bus met, the tightest the read bus of u_bank1 (+13.1 ps setup) | `make budgets` |
 | Read latency | 6 cycles, equal for every bank (7 at most) | 6 cycles on every READ of the workload | bench `test=workload` |
 | Throughput | one line in and one out every 2 cycles | 2.00 and 2.00 cycles per line | bench `test=workload` |
@@ -66,31 +66,33 @@ since 2366c0e and 7722e42), unless the row says otherwise.
 The records are at the end of runs/llc_bank-closure.rst and
 runs/llc_data-closure.rst, and every run is a row of runs/runs.rst.
 
-Closed: both levels at SIGNOFF PASS, the bank rebuilt on the current flow; the mesh
-lane's output budget (SLVT output stages and fixed station cells); the
-top's slew and hold misses (flavour swaps on the routed database);
-flat setup and hold; the own checks except flat timing's skew; the bus
-table with one row per mesh channel.
+Closed: both levels at SIGNOFF PASS in the release run; flat port-register
+skew (71.3 to 29.2 ps) by aligning the banks again until none changes,
+against the top registers that exchange data with each bank, by counting
+the banks' delay buffers again on the routed wires and by choosing the
+flavours of each bank's own clock buffers; the top's global route after
+timing repair (a full reroute when the incremental one stops on GRT-0116);
+a bad case for flat timing's mesh channel guard, which fails as it must.
 
 Open:
-- Flat port-register skew, 71.3 ps against 30 ps. u_bank1's clock pin is
-  reached 45.7 ps before u_bank3's, through two delay buffers where its
-  neighbours have three and four, which the tree's placement estimate chose;
-  and each bank's port registers lie up to 28 ps from their own mean, so a
-  bank must sit within about 2 ps of the top's mean, finer than one delay
-  buffer. The bank's spread has to come down first.
-- Release 1.0: no clean `make signoff` run from an empty `build/` has been
-  made and nothing is tagged. `make handoff` was run on these databases and
-  the two passing runs (11 files a level under build/handoff, with their
-  manifests), which is not yet the release's clean run.
-- The guard in flat_timing.tcl against a mesh channel that lacks ports has
-  not been tried on a bad input.
+- Release 1.0: the release run was resumed twice on later commits (see
+  runs/release.rst), so it is not one uninterrupted clean run, and nothing
+  is tagged. Its `make handoff` failed because the target did not build the
+  top's views; the target now depends on both levels' views, and its rerun
+  was not finished when these records were written.
+- The port budgets (doc/budgets_flat.inc) and the bus table (doc/bus_table.rst)
+  are still those of the flat run of 08565af; the release run regenerated
+  the bus table in its own checkout, but it was not copied here.
+- Flat skew has 0.8 ps of margin. Each bank's own port registers spread from
+  29 ps before to 27 ps after their mean (write buffer slot 0 early, delta
+  high half late), and bringing that in has not been tried.
 - Known weaknesses: each full reroute of an ECO round moves paths by 10 to
   30 ps, so the rounds do not converge and the last misses are closed by
   the flavour swap; the eco.tcl delay-buffer loop repeats `move_sinks` of
   cts.tcl; `split_supply_straps` cuts only along x, so it assumes
-  horizontal M6 straps; the tree's estimate of u_bank1's clock path was
-  about 48 ps long against u_bank3's, not traced.
+  horizontal M6 straps; the bank's global route database is not the same
+  byte for byte from run to run (same figures); the mesh channels' bit
+  ranges are written in three places.
 
 ## Tools
 
@@ -112,7 +114,7 @@ place. `make model` also needs Debian's rumur.
 | `make bumps` | the top's supply sources at its bumps (signoff/llc_data.bumps.toml) from its grid |
 | `make -k signoff` | both levels to GDS, the sign-off command at each, and the project's own checks |
 | `make flat-timing`, `make budgets`, `make bus-table`, `make check-targets` | flat timing of the slice, the measured port budgets, the bus table, the SLVT, utilization and channel targets |
-| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) with a manifest, under build/handoff, after `make signoff` |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) with a manifest, under build/handoff, after `make signoff`; it builds both levels' views first |
 | `make scan-flush-llc_data`, `make reset-x` | the scan flush and the four-state reset check |
 
 `build/` holds every result and is rebuilt from the committed files; make
