@@ -29,7 +29,9 @@ Every result in the run's ``build/`` therefore comes from the inputs of
 8c4ef29, but the run is not one uninterrupted run of one commit from an
 empty ``build/``. Such a run has not been made. ``make handoff`` then failed,
 because the top's views were not built by ``make signoff`` and the target
-did not ask for them. The target now depends on both levels' views.
+did not ask for them. The target now depends on both levels' views, and
+run again in the same build it made the top's views and wrote 11 files a
+level, with their manifests, under ``build/handoff``.
 
 Verdicts
 --------

@@ -49,7 +49,7 @@ otherwise.
 | Top static drop | 2.2% | 1.253% worst (8.77 mV) | top SIGNOFF PASS, SRAM-based power |
 | Levels | the top reads a bank that passes | passes (bank SIGNOFF PASS in the default folder) | top SIGNOFF PASS |
 | Flat timing | met, port-register skew within 30 ps | func setup +4.8 ps, func hold +5.4 ps, shift setup +404.8 ps, shift hold +9.0 ps; skew 29.2 ps | `make flat-timing`, runs/llc_data-closure.rst |
-| Port budgets | one set for all four banks | doc/budgets_flat.inc from the flat run: every bus met, the tightest the read bus of u_bank1 (+13.1 ps setup) | `make budgets` |
+| Port budgets | one set for all four banks | doc/budgets_flat.inc from the release run's flat run: every bus met | `make budgets` |
 | Read latency | 6 cycles, equal for every bank (7 at most) | 6 cycles on every READ of the workload | bench `test=workload` |
 | Throughput | one line in and one out every 2 cycles | 2.00 and 2.00 cycles per line | bench `test=workload` |
 | Bank cells | about 25,300 | 25,270 after synthesis, 30,694 routed (fill and taps aside) | sign-off run, `make check-targets` |
@@ -78,11 +78,8 @@ Open:
 - Release 1.0: the release run was resumed twice on later commits (see
   runs/release.rst), so it is not one uninterrupted clean run, and nothing
   is tagged. Its `make handoff` failed because the target did not build the
-  top's views; the target now depends on both levels' views, and its rerun
-  was not finished when these records were written.
-- The port budgets (doc/budgets_flat.inc) and the bus table (doc/bus_table.rst)
-  are still those of the flat run of 08565af; the release run regenerated
-  the bus table in its own checkout, but it was not copied here.
+  top's views; with the target depending on both levels' views, its rerun
+  in the same build wrote 11 files a level under build/handoff.
 - Flat skew has 0.8 ps of margin. Each bank's own port registers spread from
   29 ps before to 27 ps after their mean (write buffer slot 0 early, delta
   high half late), and bringing that in has not been tried.
