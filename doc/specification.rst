@@ -519,20 +519,51 @@ in the empty beat slots of a READ or EVICT squashed by a rebuild, so the check
 rests from the request that starts a rebuild until its bank answers that
 request or a later one, and while the core is in reset.
 
-One drawn mutant of control logic survives every run at ``llc_data``. By a
-reading of the RTL, not by proof, it changes no register in any state that
-the ports can reach:
+Three drawn mutants survive every run: two of the draw at ``llc_bank`` and
+one of the control draw at ``llc_data``. None can change what the ports show
+in the bench's two-state simulation. Each is argued from the RTL, the second
+with a small simulation probe as well; none has a proof:
 
 ========================================  ==========================================
 Mutant                                    Why no run sees it
 ========================================  ==========================================
+``flip_bit[0]`` stuck at 0 in the parity  the injected parity flip lands on chunk
+decode ``flip_bit[4:0] == index`` (bank   2k instead of 2k + 1; both chunks lie in
+write data)                               the same column (eight chunks a column),
+                                          and the read register reports errors per
+                                          column only, so ``rd_status`` and
+                                          ``err_*`` are the same; each write
+                                          rewrites the whole line and its parity,
+                                          so a line holds at most one flip
+``head_pointer + 1`` bit 1 inverted       the bank's buffer has two line slots, so
+(bank write buffer)                       the mutant counts 0, 3, 2, 1 where the
+                                          design counts 0, 1, 0, 1: bit 0 is the
+                                          same, and Verilator's part select
+                                          ``lines[512*head_pointer +: 512]`` past
+                                          the vector's end wraps to the slot that
+                                          bit 0 names (a 4-line probe gave slot 1
+                                          for pointer 3 under Verilator and X under
+                                          Icarus); in four-state simulation the
+                                          mutant writes X into the array, but the
+                                          mutant runs are two-state
 ``state == STATE_CORRECT`` stuck at 1 in  a rebuild beat reaches a bank only as the
-``beat_low_load`` (bank control)          store's answer to that bank's own
-                                          REBUILD_SEND, whose gate stage has already
+``beat_low_load`` (bank control, at       store's answer to that bank's own
+``llc_data``)                             REBUILD_SEND, whose gate stage has already
                                           put the bank in ``STATE_CORRECT``, and the
                                           bank leaves that state only on beat 1, so
                                           the term is true whenever beat 0 arrives
 ========================================  ==========================================
+
+For the third, the protocol half is checked: the message model's rule "bank
+takes corrected line" asserts that the corrected line reaches a bank only in
+mode SENT, after that bank's REBUILD_SEND, and ``make model`` at 3ee726f
+explored its 2,196,793 states without an error. That the RTL's
+``STATE_CORRECT`` stands for the model's SENT is read from the RTL, not
+proved.
+
+A bench assertion on the bank's internal state cannot stand for these: the
+mutant runs simulate a flattened netlist of the design, in which the bench
+cannot name a bank's registers.
 
 The mutant ``~buffer_empty`` stuck at 1 in ``out_load`` (read output) made the
 output register load in idle cycles as well, which changed ``rd_status`` from

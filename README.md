@@ -59,7 +59,7 @@ otherwise.
 | SLVT share | at most 25% per level | bank 10.74%, top 5.97% | `make check-targets` |
 | Top channels | under 12 um | 1.5, 9.6, 10.2 um; spine 120 um | `make check-targets` |
 | Coverage | 90% of lines and branches | passes at both levels | sign-off runs, CI |
-| Mutants | 26 of 30 and 14 of 20 | bank passes; top 30 of 30 and 19 of 20, one survivor in bank control (Specification chapter, section Verification) | sign-off runs, CI |
+| Mutants | 26 of 30 and 14 of 20 | both levels pass; three survivors, each argued from the RTL to change no port in two-state simulation, none proved: two at the bank (parity-flip decode, write-buffer head pointer) and one at the top (bank control), listed in the Specification chapter, section Verification | sign-off runs, CI |
 | Scan and reset | every chain flushes, no X after reset | every chain of both levels flushes (8 chains of 3,481 flops, 12 of 20,978); the four-state reset check passes | `make own-checks` |
 | Bus table | generated | doc/bus_table.rst, from the routed top and the flat run | `make bus-table` |
 
