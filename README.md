@@ -16,26 +16,26 @@ east edge.
 
 ![routed top](runs/llc_data-final.png)
 
-The routed top (flow 8c4ef29, release run): the four banks around the 120 um spine, the
-store pair at the spine's north end, and the mesh lane's channels, with
+The routed top (release run of 3ee726f): the four banks around the 120 um
+spine, the store pair at the spine's north end, and the mesh lane's channels, with
 their repeater bays, between the banks and along the north and south edges.
 
 ## State
 
 **`llc_bank` is signed off: SIGNOFF PASS. `llc_data` is signed off:
-SIGNOFF PASS.** Both verdicts, the project's own checks and flat timing
-(port-register skew 29.2 ps against 30 ps) come from the release run of
-runs/release.rst, which began from an empty `build/` at 3e94df7 and was
-resumed twice, on 3cdf4b5 and 8c4ef29, so that every result comes from the
-inputs of 8c4ef29. An uninterrupted run of one commit has not been made,
-and `v1.0` is not tagged. Figures marked SRAM-based rest on the SRAMs'
-typical-only views and are estimates.
+SIGNOFF PASS.** Release `v1.0` is tagged. Both verdicts, the project's own
+checks and flat timing (port-register skew 29.2 ps against 30 ps) come from
+the release run of runs/release.rst: one uninterrupted `make -k -j 3
+signoff` and `make handoff` of 3ee726f from an empty `build/`, 3 h 15 min
+in all. The tag is on the commit that records that run, which differs from
+3ee726f only in runs/, doc/specification.rst and this README. Figures
+marked SRAM-based rest on the SRAMs' typical-only views and are estimates.
 
 The RTL is frozen at commit 31a5976 (the bank's RTL is unchanged since
 36935e5). The die is 596.106 x 282.69 um and the bank outline 236.52 x
 126.36 um, within the outline goals of the limits. Every figure below comes
-from the release run's databases (flow 8c4ef29) unless the row says
-otherwise.
+from the release run's databases (3ee726f, whose stage scripts are those
+of 8c4ef29) unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -66,8 +66,9 @@ otherwise.
 The records are at the end of runs/llc_bank-closure.rst and
 runs/llc_data-closure.rst, and every run is a row of runs/runs.rst.
 
-Closed: both levels at SIGNOFF PASS in the release run; flat port-register
-skew (71.3 to 29.2 ps) by aligning the banks again until none changes,
+Closed: both levels at SIGNOFF PASS in one uninterrupted release run from
+an empty `build/`, with the hand-off views of both levels; flat
+port-register skew (71.3 to 29.2 ps) by aligning the banks again until none changes,
 against the top registers that exchange data with each bank, by counting
 the banks' delay buffers again on the routed wires and by choosing the
 flavours of each bank's own clock buffers; the top's global route after
@@ -75,11 +76,6 @@ timing repair (a full reroute when the incremental one stops on GRT-0116);
 a bad case for flat timing's mesh channel guard, which fails as it must.
 
 Open:
-- Release 1.0: the release run was resumed twice on later commits (see
-  runs/release.rst), so it is not one uninterrupted clean run, and nothing
-  is tagged. Its `make handoff` failed because the target did not build the
-  top's views; with the target depending on both levels' views, its rerun
-  in the same build wrote 11 files a level under build/handoff.
 - Flat skew has 0.8 ps of margin. Each bank's own port registers spread from
   29 ps before to 27 ps after their mean (write buffer slot 0 early, delta
   high half late), and bringing that in has not been tried.
@@ -88,8 +84,12 @@ Open:
   the flavour swap; the eco.tcl delay-buffer loop repeats `move_sinks` of
   cts.tcl; `split_supply_straps` cuts only along x, so it assumes
   horizontal M6 straps; the bank's global route database is not the same
-  byte for byte from run to run (same figures); the mesh channels' bit
-  ranges are written in three places.
+  byte for byte from run to run (its DEF and route guides are, and so are
+  the figures and every later bank database); the mesh channels' bit
+  ranges are written in three places; block_delays.tcl and clock_align.tcl
+  repeat the same SS-only load and per-bank measurement, which belong in
+  one procedure of flow/block_clock.tcl; the three surviving mutants are
+  argued, not proved (Specification chapter, section Verification).
 
 ## Tools
 
