@@ -53,3 +53,46 @@ proc block_extremes {name arrival mean} {
     set clock [mid_arrival [get_pins $name/clk]]
     list [expr {$clock + [dict get $arrival low] - $mean}] [expr {$clock + [dict get $arrival high] - $mean}]
 }
+
+# A routed stage at SS alone, for the stages that set the blocks' clocks on
+# the extracted wires: with the fast corner loaded as well, the early
+# arrival would be the fast corner's.
+proc load_routed_ss {stage} {
+    global out_dir
+    read_views
+    read_libs SS
+    read_db $out_dir/$stage.odb
+    read_spef $out_dir/$stage.spef
+    set ::clock_tree_built 1
+    read_constraints
+}
+
+# each hardened block instance of this level with its port register arrival,
+# in the order of the block LEFs and then of the database
+proc block_instances {} {
+    global block_lefs
+    set found {}
+    foreach lef $block_lefs {
+        set master_name [file rootname [file tail $lef]]
+        set arrival [read_port_arrival [file rootname $lef]_clock.txt]
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] eq $master_name} {
+                lappend found $inst $arrival
+            }
+        }
+    }
+    return $found
+}
+
+# the mean of the neighbours' clock arrivals, midway between early and late,
+# as the timing stands when it is called
+proc neighbour_mean {name} {
+    set neighbours [block_neighbours $name]
+    expr {[tcl::mathop::+ 0.0 {*}[lmap pin $neighbours { mid_arrival $pin }]] / [llength $neighbours]}
+}
+
+# a pin moved to another net
+proc reconnect {term net} {
+    $term disconnect
+    $term connect $net
+}

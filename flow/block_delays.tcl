@@ -13,12 +13,7 @@ source flow/block_clock.tcl
 # neighbours. Arrivals are taken at SS alone, as in the clock alignment.
 set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
-read_views
-read_libs SS
-read_db $out_dir/$eco_in.odb
-read_spef $out_dir/$eco_in.spef
-set ::clock_tree_built 1
-read_constraints
+load_routed_ss $eco_in
 set block [ord::get_db_block]
 set reports $out_dir/reports
 set clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_[lindex $vt_list 0]]
@@ -33,70 +28,60 @@ proc centre {name arrival mean} {
 set lines {}
 set added {}
 set rewired {}
-foreach lef $block_lefs {
-    set master_name [file rootname [file tail $lef]]
-    set arrival [read_port_arrival [file rootname $lef]_clock.txt]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $master_name} continue
-        set name [$inst getName]
-        set neighbours [block_neighbours $name]
-        set mean [expr {[tcl::mathop::+ 0.0 {*}[lmap pin $neighbours { mid_arrival $pin }]] / [llength $neighbours]}]
-        set clock_pin [$inst findITerm clk]
-        set before [centre $name $arrival $mean]
-        set offset $before
-        set change 0
+foreach {inst arrival} [block_instances] {
+    set name [$inst getName]
+    set mean [neighbour_mean $name]
+    set clock_pin [$inst findITerm clk]
+    set before [centre $name $arrival $mean]
+    set offset $before
+    set change 0
 
-        # late: the pin takes its clock from ahead of its delay buffer
-        while {$offset > 0} {
-            set delay [driver_of [$clock_pin getNet]]
-            if {$delay eq "" || ![string match ${name}_clock_delay_* [$delay getName]]} break
-            set delayed [$clock_pin getNet]
-            set input [[$delay findITerm A] getNet]
-            $clock_pin disconnect
-            $clock_pin connect $input
-            set next [centre $name $arrival $mean]
-            if {abs($next) >= abs($offset)} {
-                $clock_pin disconnect
-                $clock_pin connect $delayed
-                break
-            }
+    # late: the pin takes its clock from ahead of its delay buffer
+    while {$offset > 0} {
+        set delay [driver_of [$clock_pin getNet]]
+        if {$delay eq "" || ![string match ${name}_clock_delay_* [$delay getName]]} break
+        set delayed [$clock_pin getNet]
+        set input [[$delay findITerm A] getNet]
+        reconnect $clock_pin $input
+        set next [centre $name $arrival $mean]
+        if {abs($next) >= abs($offset)} {
+            reconnect $clock_pin $delayed
+            break
+        }
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delayed
+        lappend rewired $input
+        set offset $next
+        incr change -1
+    }
+
+    # early: one more delay buffer beside the pin
+    while {$offset < 0} {
+        set input [$clock_pin getNet]
+        set index [expr {[llength $added] + 1}]
+        set delay [odb::dbInst_create $block $clock_master ${name}_clock_delay_${eco_out}_$index]
+        lassign [$clock_pin getAvgXY] found x y
+        $delay setLocation [expr {round($x)}] [expr {round($y)}]
+        $delay setPlacementStatus PLACED
+        set delayed [odb::dbNet_create $block ${name}_clock_delay_${eco_out}_${index}_net]
+        $delayed setSigType CLOCK
+        [$delay findITerm Y] connect $delayed
+        [$delay findITerm A] connect $input
+        reconnect $clock_pin $delayed
+        set next [centre $name $arrival $mean]
+        if {abs($next) >= abs($offset)} {
+            reconnect $clock_pin $input
             odb::dbInst_destroy $delay
             odb::dbNet_destroy $delayed
-            lappend rewired $input
-            set offset $next
-            incr change -1
+            break
         }
-
-        # early: one more delay buffer beside the pin
-        while {$offset < 0} {
-            set input [$clock_pin getNet]
-            set index [expr {[llength $added] + 1}]
-            set delay [odb::dbInst_create $block $clock_master ${name}_clock_delay_${eco_out}_$index]
-            lassign [$clock_pin getAvgXY] found x y
-            $delay setLocation [expr {round($x)}] [expr {round($y)}]
-            $delay setPlacementStatus PLACED
-            set delayed [odb::dbNet_create $block ${name}_clock_delay_${eco_out}_${index}_net]
-            $delayed setSigType CLOCK
-            [$delay findITerm Y] connect $delayed
-            [$delay findITerm A] connect $input
-            $clock_pin disconnect
-            $clock_pin connect $delayed
-            set next [centre $name $arrival $mean]
-            if {abs($next) >= abs($offset)} {
-                $clock_pin disconnect
-                $clock_pin connect $input
-                odb::dbInst_destroy $delay
-                odb::dbNet_destroy $delayed
-                break
-            }
-            lappend added $delay
-            lappend rewired $input
-            set offset $next
-            incr change
-        }
-        lappend lines [format "%-8s neighbours %.1f ps, port registers centred %+.1f ps before, %+.1f ps after, delay buffers %+d" \
-            $name $mean $before $offset $change]
+        lappend added $delay
+        lappend rewired $input
+        set offset $next
+        incr change
     }
+    lappend lines [format "%-8s neighbours %.1f ps, port registers centred %+.1f ps before, %+.1f ps after, delay buffers %+d" \
+        $name $mean $before $offset $change]
 }
 set handle [open $reports/block_delays_$eco_out.txt w]
 puts $handle [join $lines "\n"]

@@ -16,12 +16,7 @@ source flow/block_clock.tcl
 # loaded as well, the early arrival would be the fast corner's.
 set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
-read_views
-read_libs SS
-read_db $out_dir/$eco_in.odb
-read_spef $out_dir/$eco_in.spef
-set ::clock_tree_built 1
-read_constraints
+load_routed_ss $eco_in
 set block [ord::get_db_block]
 
 proc worst_of {extremes} {
@@ -31,54 +26,48 @@ proc worst_of {extremes} {
 set flavours {R L SL}
 set most_buffers 5
 set aligned [dict create]
-foreach lef $block_lefs {
-    set master_name [file rootname [file tail $lef]]
-    set arrival [read_port_arrival [file rootname $lef]_clock.txt]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $master_name} continue
-        set name [$inst getName]
-        set neighbours [block_neighbours $name]
-        set mean [expr {[tcl::mathop::+ 0.0 {*}[lmap pin $neighbours { mid_arrival $pin }]] / [llength $neighbours]}]
+foreach {inst arrival} [block_instances] {
+    set name [$inst getName]
+    set mean [neighbour_mean $name]
 
-        # the block's own buffers, nearest the pin first
-        set chain {}
-        set net [[$inst findITerm clk] getNet]
-        while {[llength $chain] < $most_buffers} {
-            set driver [driver_of $net]
-            if {$driver eq "" || ![regexp {^(BUFx[0-9a-z]+_ASAP7_75t_)(R|L|SL)$} [[$driver getMaster] getName]]} break
-            if {[llength [$net getITerms]] != 2} break
-            lappend chain $driver
-            set net [[$driver findITerm A] getNet]
-        }
-        set before [lmap buffer $chain { [$buffer getMaster] getName }]
-        set before_extremes [block_extremes $name $arrival $mean]
+    # the block's own buffers, nearest the pin first
+    set chain {}
+    set net [[$inst findITerm clk] getNet]
+    while {[llength $chain] < $most_buffers} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![regexp {^(BUFx[0-9a-z]+_ASAP7_75t_)(R|L|SL)$} [[$driver getMaster] getName]]} break
+        if {[llength [$net getITerms]] != 2} break
+        lappend chain $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    set before [lmap buffer $chain { [$buffer getMaster] getName }]
+    set before_extremes [block_extremes $name $arrival $mean]
 
-        # every choice of flavours, each timed
-        set best $before
-        set best_worst [worst_of $before_extremes]
-        set choices [expr {int(pow([llength $flavours], [llength $chain]))}]
-        for {set choice 0} {$choice < $choices} {incr choice} {
-            set masters {}
-            set code $choice
-            foreach buffer $chain {
-                regexp {^(.*_ASAP7_75t_)} [[$buffer getMaster] getName] -> stem
-                lappend masters $stem[lindex $flavours [expr {$code % [llength $flavours]}]]
-                set code [expr {$code / [llength $flavours]}]
-            }
-            foreach buffer $chain master $masters {
-                $buffer swapMaster [[ord::get_db] findMaster $master]
-            }
-            set worst [worst_of [block_extremes $name $arrival $mean]]
-            if {$worst < $best_worst - 0.05} {
-                set best $masters
-                set best_worst $worst
-            }
+    # every choice of flavours, each timed
+    set best $before
+    set best_worst [worst_of $before_extremes]
+    set choices [expr {int(pow([llength $flavours], [llength $chain]))}]
+    for {set choice 0} {$choice < $choices} {incr choice} {
+        set masters {}
+        set code $choice
+        foreach buffer $chain {
+            regexp {^(.*_ASAP7_75t_)} [[$buffer getMaster] getName] -> stem
+            lappend masters $stem[lindex $flavours [expr {$code % [llength $flavours]}]]
+            set code [expr {$code / [llength $flavours]}]
         }
-        foreach buffer $chain master $best {
+        foreach buffer $chain master $masters {
             $buffer swapMaster [[ord::get_db] findMaster $master]
         }
-        dict set aligned $name [list $arrival $mean $before_extremes $before $best]
+        set worst [worst_of [block_extremes $name $arrival $mean]]
+        if {$worst < $best_worst - 0.05} {
+            set best $masters
+            set best_worst $worst
+        }
     }
+    foreach buffer $chain master $best {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+    }
+    dict set aligned $name [list $arrival $mean $before_extremes $before $best]
 }
 
 # figures once every block is set, since a block's first buffer loads the

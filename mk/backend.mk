@@ -44,9 +44,11 @@ $(1)-views: build/$(1)/views/$(1).lef
 
 endef
 
-# one ECO round of block $(1): from stage $(2) to stage $(3), by flow/$(5).tcl
+# one ECO round of block $(1): from stage $(2) to stage $(3), by flow/$(5).tcl;
+# $(5)_LOADER names the script's loader ahead of clock_tree.tcl, and
+# $(5)_DEPS what else it reads
 define eco_round
-build/$(1)/$(3).sum: FORCE build/$(1)/$(2).odb flow/$(5).tcl flow/eco_common.tcl flow/clock_tree.tcl $$($(5)_DEPS) $$($(1)_BACKEND_COMMON) $(4)
+build/$(1)/$(3).sum: FORCE build/$(1)/$(2).odb flow/$(5).tcl $$($(5)_LOADER) flow/clock_tree.tcl $$($(5)_DEPS) $$($(1)_BACKEND_COMMON) $(4)
 	$$(call flow_sum)
 build/$(1)/$(3).odb: build/$(1)/$(3).sum
 	$$(call backend_stage,$(1),$(5),$(3),ECO_IN=$(2) ECO_OUT=$(3) $$($(1)_LATE_ENV))
@@ -75,6 +77,8 @@ llc_data_LATE_ENV := BANK_VIEWS=build/llc_bank/views
 # does the top's clock alignment of the banks ahead of it. The top's banks
 # get their delay buffers counted again on the routed wires before its ECO
 # round, which routes the changed clock nets with the rest.
+eco_LOADER := flow/eco_common.tcl
+eco_vt_LOADER := flow/eco_common.tcl
 block_delays_DEPS := flow/block_clock.tcl
 clock_align_DEPS := flow/block_clock.tcl
 $(eval $(call backend_block,llc_bank,build/llc_bank/8_stitch.odb,,,11_droute:11_eco 11_eco:11_eco2 11_eco2:11_eco3 11_eco3:11_eco4:eco_vt))
