@@ -87,6 +87,30 @@ by file with the earlier run's ``build/``:
   ``*DATE`` line; the GDS files differ in 894 bytes, which was not traced
   (GDS carries dates of writing in its headers).
 
+In the same ``build/``, with the clone moved to the tagged commit,
+``make llc_bank-views llc_data-views llc_data-final`` ran no stage.
+
+After the tag
+-------------
+
+683929e moves the SS-only load and the per-bank neighbour mean, repeated in
+flow/block_delays.tcl and flow/clock_align.tcl, into procedures of
+flow/block_clock.tcl, and stops listing flow/eco_common.tcl as an input of
+those two stages. It changes the inputs of both tree stages and of the two
+bank clock stages, so it was tried on the release run's ``build/``:
+
+- each of the four stages, run on its release inputs into a scratch folder,
+  wrote the same database byte for byte (the bank's and the top's trees,
+  11_blocks and 11_align), the same stage reports, and a SPEF that differs
+  only in its ``*DATE`` line;
+- ``make llc_bank-views llc_data-views llc_data-final`` at 683929e in that
+  ``build/`` then ran those four stages and no other (13 min 16 s): the ECO
+  rounds, the swaps, the final databases and the views were left as they
+  were.
+
+The release figures therefore stand for 683929e as well; no sign-off run
+was made on it.
+
 The earlier, resumed run
 ------------------------
 

@@ -28,7 +28,11 @@ checks and flat timing (port-register skew 29.2 ps against 30 ps) come from
 the release run of runs/release.rst: one uninterrupted `make -k -j 3
 signoff` and `make handoff` of 3ee726f from an empty `build/`, 3 h 15 min
 in all. The tag is on the commit that records that run, which differs from
-3ee726f only in runs/, doc/specification.rst and this README. Figures
+3ee726f only in runs/, doc/specification.rst and this README. Commit
+683929e, after the tag, shares the block clock stages' opening in
+flow/block_clock.tcl; on the release run's databases its four changed
+stages gave the same databases byte for byte and no later stage ran again
+(runs/release.rst, section After the tag). Figures
 marked SRAM-based rest on the SRAMs' typical-only views and are estimates.
 
 The RTL is frozen at commit 31a5976 (the bank's RTL is unchanged since
@@ -86,9 +90,7 @@ Open:
   horizontal M6 straps; the bank's global route database is not the same
   byte for byte from run to run (its DEF and route guides are, and so are
   the figures and every later bank database); the mesh channels' bit
-  ranges are written in three places; block_delays.tcl and clock_align.tcl
-  repeat the same SS-only load and per-bank measurement, which belong in
-  one procedure of flow/block_clock.tcl; the three surviving mutants are
+  ranges are written in three places; the three surviving mutants are
   argued, not proved (Specification chapter, section Verification).
 
 ## Tools
