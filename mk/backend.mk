@@ -45,8 +45,9 @@ $(1)-views: build/$(1)/views/$(1).lef
 endef
 
 # one ECO round of block $(1): from stage $(2) to stage $(3), by flow/$(5).tcl;
-# $(5)_LOADER names the script's loader ahead of clock_tree.tcl, and
-# $(5)_DEPS what else it reads
+# $(5)_LOADER names the file that loads its routed database, if it is not
+# the script itself, and $(5)_DEPS what else it reads. The loader stands
+# ahead of clock_tree.tcl because a stage's sum lists its inputs in order.
 define eco_round
 build/$(1)/$(3).sum: FORCE build/$(1)/$(2).odb flow/$(5).tcl $$($(5)_LOADER) flow/clock_tree.tcl $$($(5)_DEPS) $$($(1)_BACKEND_COMMON) $(4)
 	$$(call flow_sum)
