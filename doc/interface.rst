@@ -233,17 +233,101 @@ Addr     Register            Acc   Reset         Bits
 0x05     CNT_UNCORRECTABLE   RO    0             rebuilds that poisoned a group's lines
 0x06     CNT_FATAL           RO    0             READ and EVICT answered FATAL
 0x07     CNT_BADOP           RO    0             requests with a reserved operation
-0x08     LOG                 RO    0             15 valid, 14:13 kind, 12:11 bank, 8:0 line
+0x08     LOG                 RW    0             15 valid, 14:13 kind, 12:11 bank, 9 overflow, 8:0 line;
+                                                 a write asks for a clear (release 1.1)
 =======  ==================  ====  ============  =====================================================
 
 Other addresses read as zero and ignore writes. A write to INJECT with bit 15
 set arms the flip unless one is pending. Counters are 16 bits, saturate, and
-count while CONTROL bit 0 is set. The log holds the most recent event while
-CONTROL bit 1 is set, with kind 0 CLEAN, 1 CORRECTED, 2 UNCORRECTABLE and
-3 FATAL. Counters, the log and the armed flag live on ``clk`` and are
-copied to the ring side continuously, so a read never waits for the core and
-returns a value at most 24 ``ring_clk`` cycles old. Counters and log are
-cleared by a core reset.
+count while CONTROL bit 0 is set. Kind 0 is CLEAN, 1 CORRECTED,
+2 UNCORRECTABLE and 3 FATAL. Counters, the log and the armed flag live on
+``clk`` and are copied to the ring side continuously, so a read never waits
+for the core and returns a value at most 24 ``ring_clk`` cycles old. Counters
+and log are cleared by a core reset. The log is described below for release
+1.1; release 1.0 differs where its subsection says.
+
+Error log
+~~~~~~~~~
+
+An *event* is one bank's error report in one ``clk`` cycle: a READ or EVICT
+answered REFETCH (kind 0) or FATAL (3), or a rebuild that corrected a line (1)
+or poisoned a group (2), with the bank and the line's index (the same events
+that the counters count). The severity of an event is its kind, so FATAL is
+above UNCORRECTABLE, which is above CORRECTED, which is above CLEAN. Events are
+logged only while CONTROL bit 1 is set (as the core sees it, a few ``clk``
+cycles after the write); while it is 0 no event is logged and overflow is not
+set, and the log keeps what it holds.
+
+*What the log holds.* LOG bit 15 (valid) is 0 while the log is empty. In each
+``clk`` cycle with at least one event, the event *taken* is the most severe of
+that cycle's events, the lowest bank among events of equal kind. The taken
+event enters the log when the log is empty or the event's kind is higher than
+the held kind; otherwise the log keeps what it holds, so among events of
+equal kind the first is kept. Bits 14:13, 12:11 and 8:0 give the held event's
+kind, bank and line.
+
+*Overflow* (bit 9) is set in a cycle with an event while the log is valid,
+whether or not the taken event replaces the held one, and in a cycle with
+events of two or more banks, for the events that are not taken. Once set it
+stays set until the log is cleared. Overflow is never set while the log is
+empty and no event arrives.
+
+*Clear.* A ring write to LOG carries, as data, the 16-bit value that software
+read from LOG (bit 10 reads 0, so a write with bit 10 set never clears). The
+core compares that value with its log and overflow, all 16 bits of the
+register as LOG would read, and clears valid, kind, bank, line and overflow
+to 0 only when they are equal. When they differ, because an event has been
+logged or overflow set since the value was read, the log is left as it is and
+software reads it again. A write with value 0 to an empty log leaves it empty.
+An event in the ``clk`` cycle in which a matching clear takes effect is
+logged after the clear, as if into an empty log. The compare is made in the
+core, so a clear never wipes an event that software has not read.
+
+The write starts a request to the core and holds the written value beside it
+until the core acknowledges the request; a write to LOG while the previous
+clear's request or its acknowledge is still seen on the ring side starts no
+clear and is otherwise ignored (software sees on its next read that the log is
+not cleared, and writes again). The response frame of a write to LOG carries,
+as for every register, LOG's value on the ring side after the access, which
+is the value before the clear.
+
+*When a read reflects the clear.* A read whose frame is taken at least 14
+``ring_clk`` cycles after the LOG write's frame was taken returns the log as
+the clear left it (empty, or holding events logged since). The bound is
+counted from each synchronizer's worst case: a signal that changes just after
+an edge of the receiving clock reaches the flops that act on it at the fourth
+edge of that clock at the latest (the first edge can miss it, two edges pass
+it through the synchronizer, and the next one acts). The request rises at the
+ring edge that ends the write frame's access cycle, one cycle after the frame
+is taken; the core acts on it within 4 ``clk`` cycles. At that same edge the
+core may have loaded its snapshot with the old log. The next snapshot is
+loaded after one full round of the snapshot handshake, 4 ``ring_clk`` plus
+4 ``clk`` cycles for each of its four crossings (within 8 ``ring_clk`` and 8
+``clk`` cycles), and the shadow captures it within 4 more ``ring_clk`` cycles.
+In all the shadow holds the cleared log 12 ``ring_clk`` plus 12 ``clk``
+cycles (58.7 ns, 14.7 ``ring_clk`` cycles) after the request rose, so at a
+ring edge at most 14 cycles after it, or 15 cycles after the write's frame
+was taken. A read samples LOG one cycle after its frame is taken, hence 14.
+The handshake itself takes about half of that when no synchronizer misses an
+edge.
+
+*Resets.* A core reset clears the log and overflow, as in release 1.0, and
+drops the core's acknowledge; a clear request still held by the ring is then
+taken after the reset, compared with the emptied log and, unless its value
+is 0, leaves the log as it is. A ring reset alone leaves the log and overflow
+as they are, drops a clear request that the core has not acknowledged, and
+never starts a clear: a request starts only from a LOG write. Because the
+request reaches the core through a two-flop synchronizer, a request that the
+ring drops can still be taken by the core in the first three ``clk`` cycles
+after the ring enters reset; that clear uses the value written with it, since
+the written value is not changed by the reset. Counters, the armed flag and
+CONTROL behave on each reset as described under Resets.
+
+*Release 1.0.* LOG was read-only and ignored writes. It held the most recent
+event: in each cycle with events it took the lowest bank's event whatever the
+kinds, and replaced what it held, so a FATAL or UNCORRECTABLE event was
+overwritten by any later event, a CLEAN refetch included. Bit 9 read 0, and
+the log was cleared only by a core reset.
 
 Mesh lane
 ---------

@@ -1,0 +1,36 @@
+{
+    "top": "llc_data",
+    "files": ["build/llc_data_eco/src/rtl/common/*.v", "build/llc_data_eco/src/rtl/bank/*.v", "build/llc_data_eco/src/rtl/top/*.v"],
+    "inc": [],
+    "clocks": [
+        {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
+        {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
+    ],
+    "reset": {"port": "rst_n", "active": "low", "sync": false},
+    "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+    "bench": {
+        "top": "llc_data_tb",
+        "files": ["build/llc_data_eco/src/model/llc_reference.sv", "build/llc_data_eco/src/tb/llc_data_tb.sv"],
+        "inc": ["build/llc_data_eco/src/tb"],
+        "plusargs": [
+            "+test=workload",
+            "+test=random +seed=1",
+            "+test=random +seed=2",
+            "+test=collide",
+            "+test=errors",
+            "+test=rebuild",
+            "+test=core_reset",
+            "+test=ring_reset",
+            "+test=ring",
+            "+test=mesh",
+            "+test=log"
+        ]
+    },
+    "spec": "doc/interface.rst",
+    "model": "build/llc_data_eco/src/model/llc_reference.sv",
+    "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256", "llc_bank"],
+    "platform": "asap7",
+    "flow": null,
+    "goal": null,
+    "lineage": {"kind": "own", "documents": []}
+}
