@@ -1,0 +1,553 @@
+source flow/backend.tcl
+source flow/clock_tree.tcl
+
+# the v1.0 final database, fill included
+load_corners $::env(ECO_IN)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+set reports $out_dir/reports
+file mkdir $reports
+
+# instances by name without the escapes of the database
+set by_name [dict create]
+foreach inst [$block getInsts] {
+    dict set by_name [string map {\\ {}} [$inst getName]] $inst
+}
+proc inst_named {name} {
+    global by_name
+    if {![dict exists $by_name $name]} {
+        error "no instance $name"
+    }
+    dict get $by_name $name
+}
+proc pin_of {name pin} {
+    set iterm [[inst_named $name] findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "$name has no pin $pin"
+    }
+    return $iterm
+}
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The patch netlist: one cell per line, with its pins, and assigns of
+# output ports. Its nets take the prefix eco_log_ in the layout.
+set cells {}
+set assigns [dict create]
+set handle [open eco/log_cells.v]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*assign\s+(\S+)\s*=\s*(\S+);} $line -> port net]} {
+        dict set assigns $port $net
+    } elseif {[regexp {^\s*([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+)\s+\\?(\S+)\s*\((.*)\);\s*$} $line -> master name body]} {
+        set pins {}
+        foreach {- pin net} [regexp -all -inline {\.(\w+)\(([^)]+)\)} $body] {
+            lappend pins $pin $net
+        }
+        lappend cells [list $master $name $pins]
+    } elseif {[regexp {_ASAP7_} $line]} {
+        error "cannot read patch line: $line"
+    }
+}
+close $handle
+puts "eco: [llength $cells] cells in the patch netlist"
+
+# Ports of the patch netlist that read an existing pin's net. Resets and
+# scan enables come from the buffered copy nearest the new cells.
+set reads [dict create]
+for {set bank 0} {$bank < 4} {incr bank} {
+    dict set reads "event_valid_n\[$bank\]" [list "u_regs.u_counters.event_valid\[$bank\]\$_SDFF_PN0_" QN]
+}
+for {set bit 0} {$bit < 8} {incr bit} {
+    dict set reads "event_kind_n\[$bit\]" [list "u_regs.u_counters.event_kind\[$bit\]\$_DFF_P_" QN]
+}
+for {set bit 0} {$bit < 36} {incr bit} {
+    dict set reads "event_line_n\[$bit\]" [list "u_regs.u_counters.event_line\[$bit\]\$_DFF_P_" QN]
+}
+for {set bit 0} {$bit < 14} {incr bit} {
+    dict set reads "log_n\[$bit\]" [list "u_regs.u_counters.log\[$bit\]\$_SDFFE_PN0P_" QN]
+}
+dict set reads log_enable_n {u_regs.u_counters.enable[1]$_DFF_P_ QN}
+dict set reads snapshot_request_n {u_regs.u_registers.u_request_sync.d$_SDFFE_PN0P_ QN}
+dict set reads acknowledge_seen_n {u_regs.u_counters.u_acknowledge_sync.q$_DFF_P_ QN}
+dict set reads core_rst {u_core_reset.u_sync.q$_DFF_P_ QN}
+for {set bit 0} {$bit < 6} {incr bit} {
+    dict set reads "hop_n\[$bit\]" [list "u_regs.u_port.hop\[$bit\]\$_DFFE_PP_" QN]
+}
+for {set bit 16} {$bit < 26} {incr bit} {
+    set suffix [expr {$bit == 25 ? {$_SDFFCE_PN1P_} : {$_DFFE_PP_}}]
+    dict set reads "frame_n\[$bit\]" [list "ring_out_data\[$bit\]$suffix" QN]
+}
+for {set bit 0} {$bit < 16} {incr bit} {
+    dict set reads "write_data_n\[$bit\]" [list "ring_out_data\[$bit\]\$_DFFE_PP_" QN]
+}
+dict set reads held_n {u_regs.u_port.held$_SDFF_PN0_ QN}
+dict set reads answer_n {u_regs.u_port.answer$_SDFF_PN0_ QN}
+dict set reads busy_seen_n {u_regs.u_registers.u_busy_sync.q$_DFF_P_ QN}
+dict set reads request_seen_n {u_regs.u_registers.u_request_sync.q$_DFF_P_ QN}
+dict set reads acknowledge_n {u_regs.u_counters.u_acknowledge_sync.d$_SDFFE_PN0P_ QN}
+dict set reads ring_rst {u_ring_reset.u_sync.q$_DFF_P_ QN}
+dict set reads in_ready_n {u_regs.u_port.in_ready$_SDFF_PN0_ QN}
+dict set reads read_bit9_d {ring_out_data[9]$_DFFE_PP_ D}
+
+# ports that drive an existing register's D pin
+set drives [dict create]
+for {set bit 0} {$bit < 14} {incr bit} {
+    dict set drives "log_d\[$bit\]" [list "u_regs.u_counters.log\[$bit\]\$_SDFFE_PN0P_" D]
+}
+dict set drives frame_bit9_d {ring_out_data[9]$_DFFE_PP_ D}
+
+# targets of the two groups: the log registers and the ring's shadows
+proc mean_of {names} {
+    set sum_x 0
+    set sum_y 0
+    foreach name $names {
+        lassign [centre [inst_named $name]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    list [expr {$sum_x / [llength $names]}] [expr {$sum_y / [llength $names]}]
+}
+set core_target [mean_of [lmap bit {0 4 8 9 11 13} { string cat "u_regs.u_counters.log\[$bit\]\$_SDFFE_PN0P_" }]]
+set ring_target [mean_of {u_regs.u_registers.shadow[93]$_SDFFE_PP0P_ u_regs.u_port.held$_SDFF_PN0_ ring_out_data[9]$_DFFE_PP_}]
+puts "eco: core cells around [lmap v $core_target { expr {$v / double($units)} }], ring cells around [lmap v $ring_target { expr {$v / double($units)} }] um"
+
+# the copy of a buffered net whose driver lies nearest a point
+proc nearest_copy {net target} {
+    lassign $target tx ty
+    set best $net
+    set best_distance ""
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        set driver [driver_of $current]
+        if {$driver ne ""} {
+            lassign [centre $driver] x y
+            set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $current
+                set best_distance $distance
+            }
+        }
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} continue
+            lappend queue [[$inst findITerm Y] getNet]
+        }
+    }
+    return $best
+}
+
+# Clock leaves: the net of a register near the target, reached from its
+# clock port through buffers alone, whose sinks include no register that a
+# data, ring or scan port reaches or is reached from, so that the
+# port-register skew stays as it is.
+set inputs [get_ports * -filter "direction == input && name != clk && name != ring_clk && name != rst_n && name != ring_rst_n && name != scan_en"]
+set outputs [get_ports * -filter "direction == output"]
+set port_registers [dict create]
+foreach cell [concat [get_fanout -from $inputs -endpoints_only -flat -only_cells] [get_fanin -to $outputs -startpoints_only -flat -only_cells]] {
+    dict set port_registers [get_full_name $cell] 1
+}
+proc anchor_register {target domain} {
+    global block port_registers
+    lassign $target tx ty
+    set candidates {}
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        set clock [[$inst findITerm CLK] getNet]
+        if {[ungated_port $clock] ne $domain} continue
+        lassign [centre $inst] x y
+        lappend candidates [list [expr {abs($x - $tx) + abs($y - $ty)}] $inst]
+    }
+    foreach item [lsort -integer -index 0 $candidates] {
+        set inst [lindex $item 1]
+        set clock [[$inst findITerm CLK] getNet]
+        set port_sink 0
+        foreach iterm [$clock getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && [dict exists $port_registers [[$iterm getInst] getName]]} {
+                set port_sink 1
+                break
+            }
+        }
+        # the chain must go on past it to another register
+        set successor [scan_successor $inst]
+        if {!$port_sink && $successor ne ""} {
+            return [list $inst $successor]
+        }
+    }
+    error "no register of $domain near the target on a leaf without port registers"
+}
+# the next scan input along a chain, through the hold buffers on the way,
+# or the scan_out port that ends it
+proc scan_successor {inst} {
+    set queue [list [[$inst findITerm QN] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set load [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return $iterm
+            }
+            if {[string match BUF* [[$load getMaster] getName]]} {
+                lappend queue [[$load findITerm Y] getNet]
+            }
+        }
+    }
+    return ""
+}
+proc chain_end {inst} {
+    set steps 0
+    while {[set next [scan_successor $inst]] ne ""} {
+        set inst [$next getInst]
+        if {[incr steps] > 100000} {
+            error "scan chain through [$inst getName] does not end"
+        }
+    }
+    set queue [list [[$inst findITerm QN] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach bterm [$net getBTerms] {
+            if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
+                return $index
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$load getMaster] getName]]} {
+                lappend queue [[$load findITerm Y] getNet]
+            }
+        }
+    }
+    error "the chain through [$inst getName] reaches no scan_out port"
+}
+proc ungated_port {net} {
+    while {true} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+lassign [anchor_register $core_target clk] core_anchor core_successor
+lassign [anchor_register $ring_target ring_clk] ring_anchor ring_successor
+set core_chain [chain_end $core_anchor]
+set ring_chain [chain_end $ring_anchor]
+puts "eco: core chain $core_chain after [$core_anchor getName], ring chain $ring_chain after [$ring_anchor getName]"
+
+# nets of the read ports, with clock, scan enable and chain from the anchors
+set port_nets [dict create]
+dict for {port place} $reads {
+    dict set port_nets $port [[pin_of {*}$place] getNet]
+}
+dict set port_nets ring_in_valid [[$block findBTerm ring_in_valid] getNet]
+foreach {port target} {core_rst core_target ring_rst ring_target ring_in_valid ring_target} {
+    dict set port_nets $port [nearest_copy [dict get $port_nets $port] [set $target]]
+}
+foreach {group anchor successor} [list core $core_anchor $core_successor ring $ring_anchor $ring_successor] {
+    dict set port_nets ${group}_clock [[$anchor findITerm CLK] getNet]
+    dict set port_nets ${group}_scan_enable [[$anchor findITerm SE] getNet]
+    dict set port_nets ${group}_scan_in [$successor getNet]
+}
+
+# nets whose pins change, for the reroute
+set touched [dict create]
+dict for {port net} $port_nets {
+    dict set touched [$net getName] $net
+}
+
+# The v1.0 log select: cells whose outputs reach only the log registers'
+# D pins or other cells of the set, found backwards from those pins.
+set cone [dict create]
+set frontier {}
+for {set bit 0} {$bit < 14} {incr bit} {
+    lappend frontier [[pin_of "u_regs.u_counters.log\[$bit\]\$_SDFFE_PN0P_" D] getNet]
+}
+set sinks [dict create]
+for {set bit 0} {$bit < 14} {incr bit} {
+    dict set sinks [[pin_of "u_regs.u_counters.log\[$bit\]\$_SDFFE_PN0P_" D] getId] 1
+}
+set changed 1
+set candidates [dict create]
+while {[llength $frontier]} {
+    set frontier [lassign $frontier net]
+    set driver [driver_of $net]
+    if {$driver eq "" || [string match SDF* [[$driver getMaster] getName]] || [dict exists $candidates [$driver getName]]} continue
+    dict set candidates [$driver getName] $driver
+    foreach iterm [$driver getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            lappend frontier [$iterm getNet]
+        }
+    }
+}
+while {$changed} {
+    set changed 0
+    dict for {name inst} $candidates {
+        if {[dict exists $cone $name]} continue
+        set exclusive 1
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            if {[dict exists $sinks [$iterm getId]] || [dict exists $cone [[$iterm getInst] getName]]} continue
+            set exclusive 0
+            break
+        }
+        if {[llength [[[$inst findITerm Y] getNet] getBTerms]]} {
+            set exclusive 0
+        }
+        if {$exclusive} {
+            dict set cone $name $inst
+            set changed 1
+        }
+    }
+}
+puts "eco: [dict size $cone] cells of the v1.0 log select are removed"
+set removed [lsort [dict keys $cone]]
+set handle [open $reports/eco_log_removed.txt w]
+puts $handle [join [lmap name $removed { string map {\\ {}} $name }] "\n"]
+close $handle
+
+# Free sites: the fill in a box around each target goes, and the
+# finishing stage fills what the new cells leave.
+set fill_half [expr {round(9.0 * $units)}]
+set fill_removed 0
+foreach target [list $core_target $ring_target] {
+    lassign $target tx ty
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+        lassign [centre $inst] x y
+        if {abs($x - $tx) <= $fill_half && abs($y - $ty) <= $fill_half} {
+            odb::dbInst_destroy $inst
+            incr fill_removed
+        }
+    }
+}
+puts "eco: $fill_removed fill cells removed"
+
+# incremental global route from here on
+routing_resources
+global_route -start_incremental
+
+# the old select goes, with the nets that only it used
+dict for {name inst} $cone {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name inst} $cone {
+    odb::dbInst_destroy $inst
+}
+foreach name [dict keys $touched] {
+    set net [dict get $touched $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        dict unset touched $name
+    }
+}
+
+# Driven ports: each register's D pin leaves its old net. The frame's
+# bit 9 keeps its old net as the read_bit9_d input.
+dict for {port place} $drives {
+    set iterm [pin_of {*}$place]
+    set old [$iterm getNet]
+    $iterm disconnect
+    if {$old ne "NULL"} {
+        dict set touched [$old getName] $old
+    }
+}
+
+# the chains go through the new registers before the anchors' successors
+foreach successor [list $core_successor $ring_successor] {
+    $successor disconnect
+}
+
+# new nets and cells
+proc net_for {name} {
+    global block port_nets assigns
+    if {[dict exists $port_nets $name]} {
+        return [dict get $port_nets $name]
+    }
+    set flat eco_log_[string map {[ _ ] {}} $name]
+    set net [$block findNet $flat]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $flat]
+    }
+    return $net
+}
+set added {}
+foreach cell $cells {
+    lassign $cell master_name name pins
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "no master $master_name"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    if {$inst eq "NULL"} {
+        error "cannot create $name"
+    }
+    foreach {pin net_name} $pins {
+        [$inst findITerm $pin] connect [net_for $net_name]
+    }
+    lappend added $inst
+}
+dict for {port place} $drives {
+    [pin_of {*}$place] connect [net_for $port]
+}
+$core_successor connect [net_for [dict get $assigns core_scan_out]]
+$ring_successor connect [net_for [dict get $assigns ring_scan_out]]
+global_connect
+
+# nets left without pins by the edits
+foreach name [dict keys $touched] {
+    set net [dict get $touched $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        dict unset touched $name
+    }
+}
+
+# every new net has one driver and a load
+foreach net [$block getNets] {
+    if {![string match eco_log_* [$net getName]]} continue
+    set drivers 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            incr drivers
+        } else {
+            incr loads
+        }
+    }
+    if {$drivers != 1 || $loads == 0} {
+        error "[$net getName] has $drivers drivers and $loads loads"
+    }
+}
+
+# Placement: every other cell is locked, and each new cell starts at the
+# mean of the existing pins it connects to, or at its group's target.
+set statuses [dict create]
+set new_names [dict create]
+foreach inst $added {
+    dict set new_names [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $new_names [$inst getName]]} continue
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+}
+proc seed {inst placed} {
+    global new_names
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 20} continue
+        foreach other [$net getITerms] {
+            set peer [$other getInst]
+            if {[dict exists $new_names [$peer getName]] && ![dict exists $placed [$peer getName]]} continue
+            if {$peer eq $inst} continue
+            lassign [centre $peer] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+    }
+    if {$count == 0} {
+        return ""
+    }
+    list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+set placed [dict create]
+set waiting $added
+while {[llength $waiting]} {
+    set next {}
+    set progress 0
+    foreach inst $waiting {
+        set point [seed $inst $placed]
+        if {$point eq ""} {
+            lappend next $inst
+            continue
+        }
+        set master [$inst getMaster]
+        $inst setLocation [expr {[lindex $point 0] - [$master getWidth] / 2}] [expr {[lindex $point 1] - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        dict set placed [$inst getName] 1
+        set progress 1
+    }
+    if {!$progress} {
+        error "[llength $next] new cells connect to nothing placed"
+    }
+    set waiting $next
+}
+detailed_placement -max_displacement {40 20}
+foreach inst [$block getInsts] {
+    if {[dict exists $statuses [$inst getName]]} {
+        $inst setPlacementStatus [dict get $statuses [$inst getName]]
+    }
+}
+check_placement -verbose -report_file_name $reports/check_placement_eco_log.txt
+
+# Only the new and rewired nets are routed: every other net keeps its
+# wires, the rewired ones lose theirs.
+global_route -end_incremental
+set rerouted 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set unrouted_before [unrouted_nets]
+detailed_route -droute_end_iter 20 -output_drc $reports/drc_eco_log.rpt -verbose 1
+set markers [drc_markers $reports/drc_eco_log.rpt]
+set unrouted [unrouted_nets]
+save_stage 11_log
+
+# chain report with the new lengths
+set new_flops [dict create core 0 ring 0]
+foreach cell $cells {
+    set pins [lindex $cell 2]
+    if {[dict exists $pins CLK]} {
+        dict incr new_flops [string map {_clock {}} [dict get $pins CLK]]
+    }
+}
+set chain_report [open $reports/scan_chains.txt w]
+set handle [open $::env(CHAIN_REPORT)]
+foreach line [split [string trimright [read $handle] "\n"] "\n"] {
+    if {[regexp {^(\d+)\s+(\d+)\s+(\S+)(.*)$} $line -> index length clock rest]} {
+        set new 0
+        foreach {group chain} [list core $core_chain ring $ring_chain] {
+            if {$index == $chain} {
+                incr new [dict get $new_flops $group]
+            }
+        }
+        set line [format "%s %s %s%s" $index [expr {$length + $new}] $clock $rest]
+    }
+    puts $chain_report $line
+}
+close $handle
+close $chain_report
+
+set summary [open $reports/eco_log.txt w]
+puts $summary "cells added          [llength $added]"
+puts $summary "cells removed        [dict size $cone]"
+puts $summary "fill removed         $fill_removed"
+puts $summary "nets to route        $unrouted_before"
+puts $summary "router markers       $markers"
+puts $summary "unrouted nets        $unrouted"
+puts $summary "core chain after     [string map {\\ {}} [$core_anchor getName]]"
+puts $summary "ring chain after     [string map {\\ {}} [$ring_anchor getName]]"
+close $summary
+puts [exec cat $reports/eco_log.txt]
+if {$markers || $unrouted} {
+    error "the ECO route left $markers markers and $unrouted unrouted nets"
+}
