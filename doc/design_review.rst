@@ -7,8 +7,9 @@ first version, and rows DR-15 to DR-20 were found on a second reading. DR-21
 was found by the four-state reset check, DR-22 by the top's clock tree and
 DR-23 by the top's first sign-off run. DR-24 and DR-25 were found when the
 floorplan and power grid revised after that run were reviewed against the
-requirements and the measured figures. Each fix is part of the Interface and
-Microarchitecture chapters. The last column
+requirements and the measured figures. DR-26 to DR-30 were found when the
+release 1.1 error log and its ECO on the v1.0 top were reviewed. Each fix is
+part of the Interface and Microarchitecture chapters or of the ECO stage. The last column
 names the testbench run, the Murphi model or the flow run that must show the
 case handled, and "open" where nothing covers it yet.
 
@@ -294,3 +295,65 @@ case handled, and "open" where nothing covers it yet.
        detailed route leaves no marker at the bank pins. The check tests
        every bank M6 pin against the top's M6 supply shapes in each
        orientation.
+   * - DR-26
+     - high
+     - The log holds FATAL for bank 0, line 5. Software reads it, and the
+       response and then the clear each travel the ring of 64 slices, about
+       128 ring cycles. Meanwhile bank 1 answers FATAL for line 9, which is
+       not logged (equal kind) and sets overflow. A clear that empties the
+       log unconditionally then wipes both, so the second FATAL is seen
+       nowhere.
+     - A write to LOG carries the value that software read, held beside the
+       clear request. The core clears the log and overflow only when they
+       still equal that value, and otherwise leaves them, so that software
+       reads again. The held value has its own entry in the crossings of the
+       ECO's sign-off configuration.
+     - bench ``test=log`` (clear with a matching and with a stale value) on
+       the patched RTL and on the ECO netlist (gate simulation)
+   * - DR-27
+     - high
+     - v1.0 passed with setup +10.3 ps, hold +6.8 ps and a flat
+       port-register skew of 29.2 ps against 30. An ECO route that reroutes
+       neighbouring or clock wires at the spine's north end, or a repair
+       that touches the tree, can fail hold, flat skew or the frozen clock
+       tree. On the bank, routing only the changed nets once cost 22 ps of
+       setup and 6 ps of hold.
+     - Only the new and rewired nets are routed, every other net keeps its
+       wires, and no repair runs on existing cells. The new registers hang on
+       existing ungated clock leaves that clock no port register, with no
+       new clock buffer. Flat timing runs on the ECO database.
+     - the ECO stage's route figures, the ECO's sign-off run and
+       ``make flat-timing-eco`` (runs/llc_data-eco.rst)
+   * - DR-28
+     - medium
+     - The log holds UNCORRECTABLE with overflow 0. A FATAL arrives and
+       replaces it. With overflow set only for events that are dropped,
+       software reads FATAL with no sign that an UNCORRECTABLE was discarded.
+     - Overflow is set whenever an event arrives while the log is valid,
+       whether it replaces the held event or not, and in every cycle with
+       events of two or more banks.
+     - bench ``test=log`` (overflow on replace and on a dropped event)
+   * - DR-29
+     - medium
+     - The clear's request rises at ring edge E1. The core takes it just
+       after loading a snapshot that still holds the old event, and the next
+       snapshot reaches the shadow only after a full handshake loop and a
+       capture, about 10 to 11 ring cycles after E1 with no synchronizer
+       missing an edge. A bound read as one loop (about 7.7 ring cycles) or
+       one capture (about 4) lets a read at 9 ring cycles return the old
+       event.
+     - The Interface chapter derives the bound from each synchronizer's worst
+       case as the handshake, one full snapshot loop and one shadow capture:
+       a read whose frame is taken 14 ring cycles after the write's frame
+       returns the cleared log.
+     - bench ``test=log`` (a read at the derived bound)
+   * - DR-30
+     - medium
+     - The ECO adds clocked registers and removes the v1.0 log select. The
+       frozen clock_tree item lists every clocked cell and the placement
+       item counts each removed start cell, so a [frozen] table that keeps
+       both with no exceptions fails on the ECO's own changes.
+     - The new registers and the removed cells are listed by name under the
+       frozen exceptions of signoff/llc_data_eco.toml, with their reason.
+       Logic is not kept, since the function changes.
+     - the ECO's sign-off run (frozen)

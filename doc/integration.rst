@@ -178,3 +178,19 @@ executes the frames sent with hop count k. Each slice holds a frame for at least
 ``ring_clk`` cycles, so a frame crosses the 64 slices in no less than 128
 cycles. The frame format and the registers are given in the Interface
 chapter (section Register ring).
+
+Release 1.1 replaces LOG's rule and adds its clear (Interface chapter,
+section Error log). Software that clears the log must write back the value
+it read and may read again 14 ring cycles after its write frame was taken.
+A slice of release 1.0 ignores the write, so the same software runs on
+both.
+
+Spare cells and later changes
+-----------------------------
+
+Neither level of release 1.0 has spare cells. Every placed cell serves the
+function, and the free sites of the rows hold fill cells only, so a later fix
+cannot be made in the metal layers alone. It needs new cells in free sites
+and their base layers, as the release 1.1 ECO on the routed top does
+(Backend chapter, section Error log ECO). Release 1.1 adds no spare cells
+either.

@@ -233,7 +233,7 @@ Addr     Register            Acc   Reset         Bits
 0x05     CNT_UNCORRECTABLE   RO    0             rebuilds that poisoned a group's lines
 0x06     CNT_FATAL           RO    0             READ and EVICT answered FATAL
 0x07     CNT_BADOP           RO    0             requests with a reserved operation
-0x08     LOG                 RW    0             15 valid, 14:13 kind, 12:11 bank, 9 overflow, 8:0 line;
+0x08     LOG                 RW    0             15 valid, 14:13 kind, 12:11 bank, 9 overflow, 8:0 line,
                                                  a write asks for a clear (release 1.1)
 =======  ==================  ====  ============  =====================================================
 
@@ -255,14 +255,14 @@ or poisoned a group (2), with the bank and the line's index (the same events
 that the counters count). The severity of an event is its kind, so FATAL is
 above UNCORRECTABLE, which is above CORRECTED, which is above CLEAN. Events are
 logged only while CONTROL bit 1 is set (as the core sees it, a few ``clk``
-cycles after the write); while it is 0 no event is logged and overflow is not
+cycles after the write). While it is 0 no event is logged and overflow is not
 set, and the log keeps what it holds.
 
 *What the log holds.* LOG bit 15 (valid) is 0 while the log is empty. In each
 ``clk`` cycle with at least one event, the event *taken* is the most severe of
 that cycle's events, the lowest bank among events of equal kind. The taken
 event enters the log when the log is empty or the event's kind is higher than
-the held kind; otherwise the log keeps what it holds, so among events of
+the held kind. Otherwise the log keeps what it holds, so among events of
 equal kind the first is kept. Bits 14:13, 12:11 and 8:0 give the held event's
 kind, bank and line.
 
@@ -284,10 +284,10 @@ logged after the clear, as if into an empty log. The compare is made in the
 core, so a clear never wipes an event that software has not read.
 
 The write starts a request to the core and holds the written value beside it
-until the core acknowledges the request; a write to LOG while the previous
+until the core acknowledges the request. A write to LOG while the previous
 clear's request or its acknowledge is still seen on the ring side starts no
-clear and is otherwise ignored (software sees on its next read that the log is
-not cleared, and writes again). The response frame of a write to LOG carries,
+clear and is otherwise ignored. Software then sees on its next read that the
+log is not cleared, and writes again. The response frame of a write to LOG carries,
 as for every register, LOG's value on the ring side after the access, which
 is the value before the clear.
 
@@ -299,7 +299,7 @@ an edge of the receiving clock reaches the flops that act on it at the fourth
 edge of that clock at the latest (the first edge can miss it, two edges pass
 it through the synchronizer, and the next one acts). The request rises at the
 ring edge that ends the write frame's access cycle, one cycle after the frame
-is taken; the core acts on it within 4 ``clk`` cycles. At that same edge the
+is taken, and the core acts on it within 4 ``clk`` cycles. At that same edge the
 core may have loaded its snapshot with the old log. The next snapshot is
 loaded after one full round of the snapshot handshake, 4 ``ring_clk`` plus
 4 ``clk`` cycles for each of its four crossings (within 8 ``ring_clk`` and 8
@@ -312,14 +312,14 @@ The handshake itself takes about half of that when no synchronizer misses an
 edge.
 
 *Resets.* A core reset clears the log and overflow, as in release 1.0, and
-drops the core's acknowledge; a clear request still held by the ring is then
+drops the core's acknowledge. A clear request still held by the ring is then
 taken after the reset, compared with the emptied log and, unless its value
 is 0, leaves the log as it is. A ring reset alone leaves the log and overflow
 as they are, drops a clear request that the core has not acknowledged, and
 never starts a clear: a request starts only from a LOG write. Because the
 request reaches the core through a two-flop synchronizer, a request that the
 ring drops can still be taken by the core in the first three ``clk`` cycles
-after the ring enters reset; that clear uses the value written with it, since
+after the ring enters reset. That clear uses the value written with it, since
 the written value is not changed by the reset. Counters, the armed flag and
 CONTROL behave on each reset as described under Resets.
 

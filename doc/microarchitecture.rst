@@ -327,8 +327,21 @@ FATAL               a READ or EVICT of a poisoned line
 ==================  ==============================================================
 
 Each bank reports at most one event per cycle. The top adds them into 16-bit
-saturating counters and keeps the most recent one in the log (the lowest bank
-number wins a tie).
+saturating counters. In release 1.0 the log kept the most recent event (the
+lowest bank number won a tie). In release 1.1 it keeps the most severe one
+since it was last cleared. The event registers' four kinds are compared in
+two pairs and then the pairs' winners, a higher bank winning only with a
+strictly higher kind, and the taken event replaces the held one only with a
+higher kind or into an empty log. An overflow register beside the log is set
+by any event while the log is valid and by two or more events in one cycle.
+
+The ring's write to LOG raises a clear request and holds the written value
+beside it (``u_registers.clear_held``), as INJECT holds its fields. The
+core takes the request through a two-flop synchronizer, compares the value
+with the log and overflow, clears them on a match, and acknowledges through
+another synchronizer. The overflow bit travels in the snapshot with the log.
+Release 1.1 is built as an ECO on the routed v1.0 top (Backend chapter,
+section Error log ECO).
 
 Error injection
 ---------------

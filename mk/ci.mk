@@ -1,15 +1,19 @@
 CI_OUT := build/ci
 CI_CORES := 4
 
-.PHONY: test test-function test-function-llc_bank test-function-llc_data test-early
+.PHONY: test test-function test-function-llc_bank test-function-llc_data test-function-llc_data_eco test-early
 
 test: test-function ci-flow test-early check-floorplan check-floorplan-bad test-own
 	@echo "ci: 6 passed, 0 failed"
 
-test-function: test-function-llc_bank test-function-llc_data
+test-function: test-function-llc_bank test-function-llc_data test-function-llc_data_eco
 
 test-function-llc_bank test-function-llc_data: test-function-%:
 	signoff run signoff/$*.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_$*
+
+# the release 1.1 ECO's patched copy of the RTL and bench
+test-function-llc_data_eco: eco-src
+	signoff run signoff/llc_data_eco.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_llc_data_eco
 
 # early sign-off of each level on the database or netlist the flow made
 test-early: llc_bank-place

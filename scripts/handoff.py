@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 """Collect one level's hand-off views into a folder with a manifest.
 
-Usage: handoff.py LEVEL VIEWS_DIR SIGNOFF_DIR OUT_DIR
+Usage: handoff.py LEVEL VIEWS_DIR SIGNOFF_DIR OUT_DIR [BUILD]
 
 Takes the views that `make LEVEL-views` wrote (GDS, LEF, Liberty per corner,
 netlist), the parasitics that the sign-off command extracted for each corner,
 and the constraints of each mode, and writes OUT_DIR/manifest.txt naming each
 file, its kind, its corner or mode, its SHA-256 and the commit. A missing
-file stops the script with an error: no view is left out silently.
+file stops the script with an error: no view is left out silently. BUILD,
+if given, names the build in the manifest (an ECO, say).
 """
 import hashlib
 import pathlib
@@ -35,9 +36,10 @@ def commit():
 
 
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) not in (5, 6):
         sys.exit(__doc__)
-    level, views, signoff, out = sys.argv[1], *map(pathlib.Path, sys.argv[2:])
+    level, views, signoff, out = sys.argv[1], *map(pathlib.Path, sys.argv[2:5])
+    build = sys.argv[5] if len(sys.argv) == 6 else None
     wanted = [
         (views / f"{level}.gds", f"{level}.gds", "GDS", "-"),
         (views / f"{level}.lef", f"{level}.lef", "LEF", "-"),
@@ -53,8 +55,10 @@ def main():
         shutil.rmtree(out)
     out.mkdir(parents=True)
     lines = [f"# hand-off views of {level}, written by scripts/handoff.py",
-             f"# commit {commit()}",
-             "# file  kind  corner-or-mode  sha256  source"]
+             f"# commit {commit()}"]
+    if build:
+        lines.append(f"# build {build}")
+    lines.append("# file  kind  corner-or-mode  sha256  source")
     for source, name, kind, corner in wanted:
         shutil.copyfile(source, out / name)
         lines.append(f"{name}  {kind}  {corner}  {sha256(out / name)}  {source}")
