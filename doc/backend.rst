@@ -241,6 +241,57 @@ in ``reports/vt_swaps_STAGE.txt``. ``mk/backend.mk`` lists the rounds of
 each level, and the GDS stage reads the output of the last one
 (``ECO_LAST``).
 
+Error log ECO
+-------------
+
+Release 1.1 changes the error log (Interface chapter, section Error log) on
+the routed and signed-off v1.0 top, which stays buildable as it is: the
+frozen RTL, constraints and stage scripts are not touched. ``eco/rtl.patch``
+and the bench's patch are applied to a copy of the sources in
+``build/llc_data_eco/src`` (``make eco-src``), which the ECO's sign-off
+configuration (``signoff/llc_data_eco.toml``) and its synthesis read. That
+synthesis is only the reference for the equivalence check. Registers that
+Yosys clones from a named one carry numbers, which move when the RTL adds
+cells, so ``flow/clone_names.py`` gives each clone the v1.0 number of the
+clone of the same named register.
+
+The gate change is the hand-written netlist ``eco/log_cells.v``: 162 logic
+cells and 25 scan flops, whose inputs are the QN pins of existing registers,
+the reset, scan enable and clock nets, and whose outputs are the D pins of
+the 14 log registers and of frame bit 9. ``flow/eco_log.tcl`` merges it into
+``build/llc_data/12_final.odb``:
+
+#. It finds the v1.0 log select, the cells whose outputs reach only the log
+   registers' D pins, and removes them (the list stands in
+   ``reports/eco_log_removed.txt``).
+#. It takes each reset and the ring's valid input from the buffered copy
+   nearest the new cells, and hangs the new flops of each clock on the leaf
+   of the nearest register that is reached from its port through buffers
+   alone and whose leaf clocks no register that a data, ring or scan port
+   reaches. The new flops extend that register's chain, ahead of its
+   successor, so chain 9 grows by 5 flops and chain 11 by 20, and
+   ``reports/scan_chains.txt`` gives the new lengths.
+#. Fill within 9 um of the log registers and of the ring registers is
+   removed. Every existing cell is locked, and each new cell starts at the
+   mean of the existing pins that it connects to before detailed placement.
+#. The rewired nets lose their wires, and only they and the new nets are
+   routed, after an incremental global route. The stage fails on a router
+   marker or a net without a wire.
+
+The top's finishing stage then fills the rows and writes the GDS, netlist
+and parasitics in ``build/llc_data_eco``, and the view stage writes its views.
+
+==================================  ==============================================
+Target                              Runs
+==================================  ==============================================
+``make llc_data_eco-route``         the ECO stage on the top's final database
+``make llc_data_eco-final``         and the finishing stage
+``make llc_data_eco-views``         the views of the ECO database
+``make signoff-llc_data_eco``       the sign-off command on the ECO
+``make own-checks-eco``             scan flush, reset check, flat timing with bus
+                                    table and budgets, and check-targets on it
+==================================  ==============================================
+
 Routing
 -------
 

@@ -219,7 +219,152 @@ foreach {label patterns direction} $buses {
     }
 }
 
+# places of the lane's M2, in um
+foreach name {closed_layers channels spine_west spine_east} {
+    if {![info exists $name]} {
+        fail "the setup has no $name"
+    }
+}
+if {![dict exists $closed_layers M2]} {
+    fail "the setup closes no part of M2 to the global router"
+}
+if {[info procs bays_of] eq ""} {
+    fail "the setup gives no repeater bays"
+}
+set closed [dict get $closed_layers M2]
+set grid [$block getGCellGrid]
+if {$grid eq "NULL" || [llength [$grid getGridY]] < 2} {
+    fail "the routed database has no gcell grid"
+}
+set grid_rows [lmap y [$grid getGridY] { expr {$y / double($units)} }]
+set die_top [expr {[[$block getDieArea] yMax] / double($units)}]
+set bays {}
+set edge_rows {}
+foreach {lower upper} $channels {
+    foreach side {west east} {
+        lappend bays {*}[bays_of $side $lower $upper]
+    }
+    foreach {edge upward} [list $lower 1 $upper 0] {
+        set start [lindex $grid_rows 0]
+        set end $die_top
+        foreach y $grid_rows {
+            if {$upward ? $y <= $edge : $y < $edge} {
+                set start $y
+            } else {
+                set end $y
+                break
+            }
+        }
+        lappend edge_rows [list $start $end]
+    }
+}
+if {![llength $bays]} {
+    fail "the setup gives no repeater bays"
+}
+
+# length of a horizontal or vertical centre line inside a box
+proc inside {line box} {
+    lassign $line x0 y0 x1 y1
+    lassign $box llx lly urx ury
+    if {$y0 == $y1} {
+        if {$y0 < $lly || $y0 >= $ury} {
+            return 0.0
+        }
+        return [expr {max(0.0, min($x1, $urx) - max($x0, $llx))}]
+    }
+    if {$x0 < $llx || $x0 >= $urx} {
+        return 0.0
+    }
+    expr {max(0.0, min($y1, $ury) - max($y0, $lly))}
+}
+
+proc distance {x y box} {
+    lassign $box llx lly urx ury
+    expr {hypot(max(0.0, max($llx - $x, $x - $urx)), max(0.0, max($lly - $y, $y - $ury)))}
+}
+
+proc microns {rect} {
+    global units
+    lmap value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] { expr {$value / double($units)} }
+}
+
+# Each piece of M2 on the channel's nets is split along its centre line
+# over the edge rows of the closed channel, the rest of it, the bays and
+# the spine. A piece whose ends both lie within 1 um of a pin of its own
+# net is counted as pin access as well.
+proc lane_m2 {label} {
+    global nets closed bays edge_rows spine_west spine_east die_top
+    set places [dict create edge 0.0 channel 0.0 bays 0.0 spine 0.0]
+    set total 0.0
+    set access 0.0
+    set spine [list $spine_west 0 $spine_east $die_top]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set pins [lmap term [$net getITerms] { microns [$term getBBox] }]
+        foreach term [$net getBTerms] {
+            lappend pins [microns [$term getBBox]]
+        }
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $piece]} {
+                set shape [odb::dbWirePathShape_shape_get $piece]
+                if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M2"} continue
+                lassign [microns $shape] llx lly urx ury
+                set half [expr {min($urx - $llx, $ury - $lly) / 2.0}]
+                if {$urx - $llx >= $ury - $lly} {
+                    set y [expr {($lly + $ury) / 2.0}]
+                    set line [list [expr {$llx + $half}] $y [expr {$urx - $half}] $y]
+                } else {
+                    set x [expr {($llx + $urx) / 2.0}]
+                    set line [list $x [expr {$lly + $half}] $x [expr {$ury - $half}]]
+                }
+                lassign $line x0 y0 x1 y1
+                set length [expr {$x1 - $x0 + $y1 - $y0}]
+                set total [expr {$total + $length}]
+                foreach {llx lly urx ury} $closed {
+                    set all [inside $line [list $llx $lly $urx $ury]]
+                    if {$all == 0.0} continue
+                    set edge 0.0
+                    foreach band $edge_rows {
+                        lassign $band low high
+                        set edge [expr {$edge + [inside $line [list $llx [expr {max($lly, $low)}] $urx [expr {min($ury, $high)}]]]}]
+                    }
+                    dict set places edge [expr {[dict get $places edge] + $edge}]
+                    dict set places channel [expr {[dict get $places channel] + $all - $edge}]
+                }
+                foreach bay $bays {
+                    dict set places bays [expr {[dict get $places bays] + [inside $line $bay]}]
+                }
+                dict set places spine [expr {[dict get $places spine] + [inside $line $spine]}]
+                foreach pin $pins {
+                    if {max([distance $x0 $y0 $pin], [distance $x1 $y1 $pin]) <= 1.0} {
+                        set access [expr {$access + $length}]
+                        break
+                    }
+                }
+            }
+        }
+    }
+    set placed [tcl::mathop::+ {*}[dict values $places]]
+    if {$placed > $total + 0.01} {
+        fail "the places of the $label channel's M2 overlap ([format "%.1f of %.1f um" $placed $total])"
+    }
+    if {$total == 0.0} {
+        return [list $label 0.00 "" "" "" "" "" ""]
+    }
+    set cells [list $label [format %.2f [expr {$total / 1000.0}]]]
+    foreach value [concat [dict values $places] [expr {$total - $placed}] $access] {
+        lappend cells [format %.0f%% [expr {100.0 * $value / $total}]]
+    }
+    return $cells
+}
+
 # mesh lane, from the west ports to the east ones, a channel at a time
+set lane_rows {}
 foreach {channel low high} {north 0 95 centre 96 191 south 192 287} {
     set nets {}
     set repeaters {}
@@ -232,18 +377,60 @@ foreach {channel low high} {north 0 95 centre 96 191 south 192 287} {
         lappend counts [walk_forward [$bterm getNet]]
     }
     lappend rows [row "mesh $channel" "" mesh,$channel $counts]
+    lappend lane_rows [lane_m2 $channel]
 }
 
-# reStructuredText table
-set heading {Bus Bank Bits {Wire (mm)} Layers Stations Repeaters {Other cells} {Setup (ps)} {Hold (ps)}}
-set widths [lmap title $heading { string length $title }]
-foreach line $rows {
-    set widths [lmap width $widths cell $line { expr {max($width, [string length $cell])} }]
+# reStructuredText tables
+proc table {heading rows} {
+    set widths [lmap title $heading { string length $title }]
+    foreach cells $rows {
+        set widths [lmap width $widths cell $cells { expr {max($width, [string length $cell])} }]
+    }
+    set rule [join [lmap width $widths { string repeat = $width }] "  "]
+    set lines {}
+    foreach cells [concat [list $heading] $rows] {
+        lappend lines [string trimright [join [lmap width $widths cell $cells { format %-${width}s $cell }] "  "]]
+    }
+    concat [list $rule [lindex $lines 0] $rule] [lrange $lines 1 end] [list $rule]
 }
-set rule [join [lmap width $widths { string repeat = $width }] "  "]
-proc line {cells} {
-    global widths
-    string trimright [join [lmap width $widths cell $cells { format %-${width}s $cell }] "  "]
+
+proc wrap {text} {
+    set lines {}
+    set line ""
+    foreach word [split $text " "] {
+        if {$line ne "" && [string length "$line $word"] > 74} {
+            lappend lines $line
+            set line $word
+        } else {
+            set line [string trim "$line $word"]
+        }
+    }
+    lappend lines $line
+}
+
+# places that hold a tenth or more of each channel's M2, in words
+set places {{in the edge rows} {in the rest of the channel} {in the bays} {in the spine} elsewhere}
+set summary {}
+foreach cells $lane_rows {
+    set parts {}
+    foreach share [lrange $cells 2 6] place $places {
+        if {$share ne "" && [string trimright $share %] >= 10} {
+            lappend parts [list [string trimright $share %] $place]
+        }
+    }
+    if {![llength $parts]} {
+        lappend summary "The lane has no M2 in the [lindex $cells 0] channel."
+        continue
+    }
+    set words {}
+    foreach part [lsort -integer -decreasing -index 0 $parts] {
+        lassign $part share place
+        lappend words [expr {[llength $words] ? "$share% $place" : "$share% of the lane's M2 lies $place"}]
+    }
+    if {[llength $words] > 1} {
+        set words [list "[join [lrange $words 0 end-1] ", "] and [lindex $words end]"]
+    }
+    lappend summary "In the [lindex $cells 0] channel [lindex $words 0]."
 }
 
 set text [list \
@@ -275,12 +462,30 @@ set text [list \
     "the bus, or through the channel's stations and ``mesh_out`` ports, setup" \
     "at SS and hold at FF. The status bus contains ``gate_done``, ``squash``," \
     "``rb_*``, ``err_*`` and ``inj_used``." \
+    ""]
+lappend text {*}[table {Bus Bank Bits {Wire (mm)} Layers Stations Repeaters {Other cells} {Setup (ps)} {Hold (ps)}} $rows]
+lappend text \
     "" \
-    $rule [line $heading] $rule]
-foreach cells $rows {
-    lappend text [line $cells]
-}
-lappend text $rule
+    "M2 of the mesh lane" \
+    "-------------------" \
+    "" \
+    "The lane is planned on M4 and M6, and M2 is closed to the global router" \
+    "in each channel outside the repeater bays. The table below gives where" \
+    "the lane's M2 lies in the routed database, as shares of its M2 in each" \
+    "channel. The edge rows are the outermost row of global-route cells along" \
+    "each long edge of a channel's closed part, beside a bank or the die edge," \
+    "and the rest of the channel is the closed part outside them. M2 is open" \
+    "in the bays and in the spine, which contains the stations and the wires" \
+    "between them. A piece of wire is counted along its centre line. Pin" \
+    "access counts, wherever it lies, the M2 whose ends both lie within 1 um" \
+    "of a pin of its own net. The closed parts' edge rows keep M2 for the" \
+    "global router, whose public source reduces the first and last row of a" \
+    "region by one less the adjustment, nothing at 1.0. This reading was not" \
+    "checked against the installed build, and the v1.0 layout keeps it." \
+    "" \
+    {*}[wrap [join $summary " "]] \
+    ""
+lappend text {*}[table {Channel {M2 (mm)} {Edge rows} {Rest of channel} Bays Spine Elsewhere {Pin access}} $lane_rows]
 set handle [open $::env(TABLE) w]
 puts $handle [join $text "\n"]
 close $handle
