@@ -1,6 +1,9 @@
 source flow/backend.tcl
 source flow/clock_tree.tcl
 
+# the router's eight threads, for the whole session
+set_thread_count 8
+
 # the v1.0 final database, fill included
 load_corners $::env(ECO_IN)
 set block [ord::get_db_block]
@@ -148,7 +151,7 @@ set inputs [get_ports * -filter "direction == input && name != clk && name != ri
 set outputs [get_ports * -filter "direction == output"]
 set port_registers [dict create]
 foreach cell [concat [get_fanout -from $inputs -endpoints_only -flat -only_cells] [get_fanin -to $outputs -startpoints_only -flat -only_cells]] {
-    dict set port_registers [get_full_name $cell] 1
+    dict set port_registers [string map {\\ {}} [get_full_name $cell]] 1
 }
 proc anchor_register {target domain} {
     global block port_registers
@@ -166,7 +169,7 @@ proc anchor_register {target domain} {
         set clock [[$inst findITerm CLK] getNet]
         set port_sink 0
         foreach iterm [$clock getITerms] {
-            if {[$iterm getIoType] eq "INPUT" && [dict exists $port_registers [[$iterm getInst] getName]]} {
+            if {[$iterm getIoType] eq "INPUT" && [dict exists $port_registers [string map {\\ {}} [[$iterm getInst] getName]]]} {
                 set port_sink 1
                 break
             }
@@ -312,22 +315,24 @@ set handle [open $reports/eco_log_removed.txt w]
 puts $handle [join [lmap name $removed { string map {\\ {}} $name }] "\n"]
 close $handle
 
-# Free sites: the fill in a box around each target goes, and the
-# finishing stage fills what the new cells leave.
+# Free sites: the fill in a box around each target goes for the
+# placement, and comes back where no new cell lands.
 set fill_half [expr {round(9.0 * $units)}]
-set fill_removed 0
+set lifted {}
 foreach target [list $core_target $ring_target] {
     lassign $target tx ty
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
         lassign [centre $inst] x y
         if {abs($x - $tx) <= $fill_half && abs($y - $ty) <= $fill_half} {
+            set box [$inst getBBox]
+            lappend lifted [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] [$inst getPlacementStatus] \
+                [$inst getLocation] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             odb::dbInst_destroy $inst
-            incr fill_removed
         }
     }
 }
-puts "eco: $fill_removed fill cells removed"
+puts "eco: [llength $lifted] fill cells lifted"
 
 # incremental global route from here on
 routing_resources
@@ -493,6 +498,38 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus [dict get $statuses [$inst getName]]
     }
 }
+
+# lifted fill back in place wherever it overlaps no new cell
+set new_boxes {}
+foreach inst $added {
+    set box [$inst getBBox]
+    lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set fill_removed {}
+foreach fill $lifted {
+    lassign $fill name master_name orient status location llx lly urx ury
+    set overlap 0
+    foreach box $new_boxes {
+        lassign $box bx by bu bv
+        if {$llx < $bu && $bx < $urx && $lly < $bv && $by < $ury} {
+            set overlap 1
+            break
+        }
+    }
+    if {$overlap} {
+        lappend fill_removed [string map {\\ {}} $name]
+        continue
+    }
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus $status
+}
+puts "eco: [llength $fill_removed] fill cells removed"
+set handle [open $reports/eco_log_fill_removed.txt w]
+puts $handle [join $fill_removed "\n"]
+close $handle
+global_connect
 check_placement -verbose -report_file_name $reports/check_placement_eco_log.txt
 
 # Only the new and rewired nets are routed: every other net keeps its
@@ -540,7 +577,7 @@ close $chain_report
 set summary [open $reports/eco_log.txt w]
 puts $summary "cells added          [llength $added]"
 puts $summary "cells removed        [dict size $cone]"
-puts $summary "fill removed         $fill_removed"
+puts $summary "fill removed         [llength $fill_removed]"
 puts $summary "nets to route        $unrouted_before"
 puts $summary "router markers       $markers"
 puts $summary "unrouted nets        $unrouted"
