@@ -23,7 +23,8 @@
             "+test=ring_reset",
             "+test=ring",
             "+test=mesh",
-            "+test=log"
+            "+test=log",
+            "+test=log_reset"
         ]
     },
     "spec": "doc/interface.rst",

@@ -251,8 +251,9 @@ Error log
 
 An *event* is one bank's error report in one ``clk`` cycle: a READ or EVICT
 answered REFETCH (kind 0) or FATAL (3), or a rebuild that corrected a line (1)
-or poisoned a group (2), with the bank and the line's index (the same events
-that the counters count). The severity of an event is its kind, so FATAL is
+or poisoned a group (2), with the bank and the index of the line that the
+bank reports (the same events that the counters count). For a poisoned group
+that is one of the group's poisoned lines. The severity of an event is its kind, so FATAL is
 above UNCORRECTABLE, which is above CORRECTED, which is above CLEAN. Events are
 logged only while CONTROL bit 1 is set (as the core sees it, a few ``clk``
 cycles after the write). While it is 0 no event is logged and overflow is not
@@ -281,7 +282,11 @@ logged or overflow set since the value was read, the log is left as it is and
 software reads it again. A write with value 0 to an empty log leaves it empty.
 An event in the ``clk`` cycle in which a matching clear takes effect is
 logged after the clear, as if into an empty log. The compare is made in the
-core, so a clear never wipes an event that software has not read.
+core, so a clear never wipes a held event or an overflow that software has
+not read. An event that does not replace the held one while overflow is
+already set changes nothing, so a value read with overflow set means that
+any number of events may have been lost since the held one. A clear works
+whatever CONTROL bit 1 holds.
 
 The write starts a request to the core and holds the written value beside it
 until the core acknowledges the request. A write to LOG while the previous

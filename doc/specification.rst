@@ -513,6 +513,39 @@ Run                  Drives and checks
 
 Each counterexample of a Murphi model becomes a case in one of these runs.
 
+Release 1.1 (the error log ECO) has its own copy of the bench and model,
+made by ``eco/bench.patch`` in ``build/llc_data_eco/src``. The model keeps the
+set of values that LOG may hold, since a rebuild can reorder the events of
+different banks, and accepts any poisoned line of a group for an
+UNCORRECTABLE event. Two runs are added to the ten above.
+
+=====================  ==============================================================
+Run                    Drives and checks
+=====================  ==============================================================
+``test=log``           the severity order event by event, ties (the first kept),
+                       events of two banks in one cycle, overflow on replace, on a
+                       dropped and on an equal event, clears with the matching value
+                       and with stale ones (overflow missing, bit 10 set, another
+                       line, bank or kind), the write's response frame, a clear of
+                       an empty log, CONTROL bit 1 at 0, an event swept over 17
+                       offsets around the clear's cycle, a read 14 ring cycles after
+                       the write at 24 clock phases, and writes while a clear's
+                       handshake is busy
+``test=log_reset``     ring reset alone in core traffic and at -3 to +3 cycles
+                       around a clear, core reset in traffic and at 10 offsets
+                       around a clear, each followed by an access in the first cycle
+                       after the reset
+=====================  ==============================================================
+
+Two cases cannot be reached from the ports: two banks never report events
+of the same kind in one cycle (their commands share one issue slot and
+their corrected beats arrive one bank a cycle), so the lowest-bank rule
+among equal kinds is not exercised, and zero-delay simulation never makes
+a synchronizer miss an edge, so the read bound is shown over sampled
+phases (the clear showed 8 ring cycles after the write at the earliest),
+not at its worst case. A request held across a core reset cannot be seen
+either, because no event can arrive before the store is clear.
+
 Every run also checks that ``rd_data``, ``rd_status`` and ``rd_tag`` hold
 while ``rd_valid`` is low. The read output register loads without a beat only
 in the empty beat slots of a READ or EVICT squashed by a rebuild, so the check
