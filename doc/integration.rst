@@ -3,11 +3,11 @@ Integration
 
 ``llc_data`` is delivered as a hard block, with its four ``llc_bank``
 partitions and the store SRAMs merged in, to be placed once per slice. It is
-built in ASAP7 for a core clock of 1.125 GHz. The views below were built by
-``make llc_data-views`` from the routed top of the first full pass, whose
-sign-off is still open (run record Clock tree and routing of the top,
-section Sign-off of the top). They serve floorplanning and early timing at
-the chip level, not sign-off.
+built in ASAP7 for a core clock of 1.125 GHz. The views below are built by
+``make handoff`` from the signed-off release 1.0 (run record Release 1.0
+run). Release 1.1, the error log ECO, writes the same views from its own
+database under ``build/handoff/llc_data_eco``, with the ECO named in the
+manifest. Its layout has not been built yet.
 
 Views
 -----

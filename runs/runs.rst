@@ -64,6 +64,8 @@ llc_data-closure           droute        31a5976  -29.7     -498.8    -9.4      
 llc_data-closure           ECO 1         31a5976  -37.0     -308.9    +6.8       0         0                  bank delay buffers recounted
 llc_data-closure           swap, final   31a5976  +10.3     0         +6.8       0         0                  flat skew 29.2 ps; SIGNOFF PASS
 release                    signoff       31a5976  +10.3     0         +6.8       0         0                  3ee726f clean, 3 h 13 min; both PASS
+llc_data-eco               merge         (b)                                                         equiv 6 of 6 on the stitched db
 =========================  ============  =======  ========  ========  =========  ========  =====  ==========  =================================
 
 (a) 81538ef or 033de8d, see the record.
+(b) 31a5976 with eco/rtl.patch of 7f3b856.

@@ -1,0 +1,74 @@
+Error log ECO (release 1.1)
+==========================
+
+Release 1.1 changes the error log (Interface chapter, section Error log) as
+an ECO on the v1.0 top. This record holds what has run so far. The ECO stage
+has not yet run on the v1.0 final database, so there is no ECO layout, no
+sign-off run of ``signoff/llc_data_eco.toml`` beyond its function checks,
+and no flat timing of the ECO. The v1.0 databases were being rebuilt from an
+empty ``build/`` on a new machine when this record was written.
+
+Function of the patched copy
+----------------------------
+
+``signoff run signoff/llc_data_eco.toml --only bench,coverage,mutants -j 4``
+on the sources that ``make eco-src`` patched at 1a401a0's patches:
+
+========================  ======================================================
+Check                     Result
+========================  ======================================================
+bench                     12 of 12 runs pass (the ten v1.0 runs and ``test=log``,
+                          ``test=log_reset``), 7.3 s of simulation in all
+coverage                  lines 100% (656 of 656), branches 99.72% (356 of 357)
+mutants                   30 of 30 caught, 19 of 20 in control logic
+frozen bench              ``signoff/llc_data.toml`` bench 14 of 14 on the
+                          unchanged ``rtl/``, ``model/`` and ``tb/``
+reset check               ``tclsh scripts/reset_x.tcl`` on the patched RTL:
+                          RESET X PASS, 374 ``clk`` and 80 ``ring_clk`` cycles
+========================  ======================================================
+
+The uncovered branch is the saturation of the 16-bit counters, which no run
+reaches. The survivor is the bank-control mutant listed in the Specification
+chapter, section Verification. Only 4 of the 50 drawn mutants fell in the
+changed modules, all caught, by the older ``core_reset``, ``mesh`` and
+``ring_reset`` runs, so the draw says little about the new runs. No second
+seed was drawn. The new runs fail at once on the v1.0 RTL.
+
+Merge and equivalence on the stitched database
+----------------------------------------------
+
+``flow/eco_log.tcl``, cut before its route, merged ``eco/log_cells.v`` into
+``build/llc_data/8_stitch.odb`` (no clock tree yet, so the leaf test was
+left out for that run). It removed the 99 cells of the v1.0 log select and
+added the 187 cells of the netlist, and detailed placement moved only the
+new cells (39.5 um in all, 0.8 um at most). ``signoff run`` of a scratch
+configuration with that database and the ECO's synthesis, ``--only equiv``:
+
+::
+
+   PASS  equiv        6 of 6 items passed, 49 s
+
+The first try failed on 20 registers: frame bit 9, whose OR of the overflow
+bit did not keep the frame's own priority (a frame taken or forwarded in
+the same cycle), and 19 registers of the dispatch unit that read the 24
+registers Yosys clones and numbers. The netlist now gates the OR with the
+same conditions, and ``flow/clone_names.py`` gives each clone in the ECO's
+synthesis the v1.0 number of the clone of the same named register.
+
+Rehearsals on the v1.0 rebuild
+------------------------------
+
+On ``9_cts.odb`` the stage chose the leaf of ``u_regs.u_counters.log[12]``
+for the core flops (chain 9) and that of ``u_regs.u_registers.shadow[35]``
+for the ring flops (chain 11). A first version took ``ring_out_data[12]``,
+a ring port register, because it compared escaped and unescaped names.
+
+On ``10_groute.odb`` the incremental global route gave guides to all 187
+new nets, with 131 existing nets rewired, in 47 s and 2.0 GB.
+
+On ``11_droute.odb`` the whole stage ran into the router's first pass,
+which was stopped at 30% after 10 minutes because it held 26 GB beside the
+bank's ECO round and left 1 GB free. The router works over the whole die.
+It showed no marker after the first tenth and 506 after the second. Whether the router keeps every other net's wires, as DR-27
+requires, is not known until the stage runs on the final database, where
+the frozen check counts the rerouted nets.

@@ -35,6 +35,21 @@ stages gave the same databases byte for byte and no later stage ran again
 (runs/release.rst, section After the tag). Figures
 marked SRAM-based rest on the SRAMs' typical-only views and are estimates.
 
+**Release 1.1 (error log ECO) is in progress and not signed off.** It
+changes LOG to keep the most severe event since it was last cleared, adds an
+overflow bit and a clear that compares the value software read (Interface
+chapter, section Error log), as an ECO on the routed v1.0 top: `eco/rtl.patch`
+and `eco/bench.patch` on a copy of the frozen sources, the hand netlist
+`eco/log_cells.v` (187 cells) merged by `flow/eco_log.tcl`, and the
+configuration `signoff/llc_data_eco.toml`. What has run is in
+runs/llc_data-eco.rst: bench, coverage and mutants of the patched copy pass,
+the reset check passes on it, and the merged netlist passes the sign-off
+equivalence check against the patched RTL's synthesis on the stitched
+database. The ECO stage has not run on the v1.0 final database, so its
+layout, frozen check, sign-off, flat timing, scan flush and views are still
+to come. The v1.0 flow, RTL and constraints are unchanged, and `make`
+builds v1.0 as before.
+
 The RTL is frozen at commit 31a5976 (the bank's RTL is unchanged since
 36935e5). The die is 596.106 x 282.69 um and the bank outline 236.52 x
 126.36 um, within the outline goals of the limits. Every figure below comes
@@ -80,6 +95,13 @@ timing repair (a full reroute when the incremental one stops on GRT-0116);
 a bad case for flat timing's mesh channel guard, which fails as it must.
 
 Open:
+- Release 1.1: the ECO stage on the v1.0 final database, its sign-off run
+  with the frozen exceptions (the removed select cells and fill, the new
+  flops), flat timing, scan flush with chains 9 and 11 at their new
+  lengths, check-targets, the bus table and budgets from the ECO database,
+  the ECO's views, and the tag v1.1. A rehearsal showed that the router
+  works over the whole die in its first pass (runs/llc_data-eco.rst), so
+  whether it keeps every other net's wires is still to be seen.
 - Flat skew has 0.8 ps of margin. Each bank's own port registers spread from
   29 ps before to 27 ps after their mean (write buffer slot 0 early, delta
   high half late), and bringing that in has not been tried.
@@ -98,14 +120,15 @@ Open:
 The project needs the sign-off command `signoff` (only its SIGNOFF PASS is
 signed off), OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout and the ASAP7
 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`, read in
-place. `make model` also needs Debian's rumur.
+place. `make model` also needs Debian's rumur, and the release 1.1 copy
+needs `patch`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the continuous-integration test: `make -j 3 test` |
-| `make test` | bench, coverage and mutants at both levels, the bank through global placement with its checks, the floorplan check and its bad cases, the early sign-off of both levels, and the four-state reset check, the bank's scan flush, the bench's write buffer depth check, the hand-off packager and the budget generator, each with its bad case |
+| `make test` | bench, coverage and mutants at both levels and on the release 1.1 copy, the bank through global placement with its checks, the floorplan check and its bad cases, the early sign-off of both levels, and the four-state reset check, the bank's scan flush, the bench's write buffer depth check, the hand-off packager and the budget generator, each with its bad case |
 | `make model` | the two Murphi models (not in CI) |
 | `make llc_bank-views` | the bank from RTL to GDS and its views (about 35 minutes to detailed route on this machine, then three ECO rounds of about 25 minutes and the flavour swap) |
 | `make llc_data-final llc_data-views` | the top to GDS and its views (about 55 minutes to detailed route, 34 minutes of it in detailed routing, then one ECO round of about 40 minutes and the flavour swap), with the bank's abstract at its clock tree for the stages up to routing and the routed bank's views for the ECO, GDS and views |
@@ -113,8 +136,11 @@ place. `make model` also needs Debian's rumur.
 | `make bumps` | the top's supply sources at its bumps (signoff/llc_data.bumps.toml) from its grid |
 | `make -k signoff` | both levels to GDS, the sign-off command at each, and the project's own checks |
 | `make flat-timing`, `make budgets`, `make bus-table`, `make check-targets` | flat timing of the slice, the measured port budgets, the bus table, the SLVT, utilization and channel targets |
-| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) with a manifest, under build/handoff, after `make signoff`; it builds both levels' views first |
+| `make handoff` | the hand-off views of both levels and of the release 1.1 ECO (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) with a manifest naming the commit (and the ECO), under build/handoff, after `make signoff`; it builds the views first |
 | `make scan-flush-llc_data`, `make reset-x` | the scan flush and the four-state reset check |
+| `make eco-src` | the release 1.1 copy of RTL, model and bench, patched, in build/llc_data_eco/src |
+| `make llc_data_eco-final llc_data_eco-views` | the error log ECO on the v1.0 top's final database, its GDS and views |
+| `make signoff-llc_data_eco own-checks-eco` | the sign-off command on the ECO, and scan flush, reset check, flat timing with bus table and budgets, and check-targets on it (part of `make signoff`) |
 
 `build/` holds every result and is rebuilt from the committed files; make
 reruns a stage only when the content of its inputs changes.
