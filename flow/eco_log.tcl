@@ -276,7 +276,6 @@ set sinks [dict create]
 for {set bit 0} {$bit < 14} {incr bit} {
     dict set sinks [[pin_of "u_regs.u_counters.log\[$bit\]\$_SDFFE_PN0P_" D] getId] 1
 }
-set changed 1
 set candidates [dict create]
 while {[llength $frontier]} {
     set frontier [lassign $frontier net]
@@ -289,6 +288,7 @@ while {[llength $frontier]} {
         }
     }
 }
+set changed 1
 while {$changed} {
     set changed 0
     dict for {name inst} $candidates {
@@ -535,7 +535,6 @@ check_placement -verbose -report_file_name $reports/check_placement_eco_log.txt
 # Only the new and rewired nets are routed: every other net keeps its
 # wires, the rewired ones lose theirs.
 global_route -end_incremental
-set rerouted 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
