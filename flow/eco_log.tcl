@@ -57,8 +57,10 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 puts "eco: [llength $cells] cells in the patch netlist"
 
-# Ports of the patch netlist that read an existing pin's net. Resets and
-# scan enables come from the buffered copy nearest the new cells.
+# Ports of the patch netlist that read an existing pin's net. The resets
+# and the ring's valid input come from the buffered copy nearest the new
+# cells, clock and scan enable from the register ahead of the new chain
+# links.
 set reads [dict create]
 for {set bank 0} {$bank < 4} {incr bank} {
     dict set reads "event_valid_n\[$bank\]" [list "u_regs.u_counters.event_valid\[$bank\]\$_SDFF_PN0_" QN]
@@ -117,27 +119,33 @@ set core_target [mean_of [lmap bit {0 4 8 9 11 13} { string cat "u_regs.u_counte
 set ring_target [mean_of {u_regs.u_registers.shadow[93]$_SDFFE_PP0P_ u_regs.u_port.held$_SDFF_PN0_ ring_out_data[9]$_DFFE_PP_}]
 puts "eco: core cells around [lmap v $core_target { expr {$v / double($units)} }], ring cells around [lmap v $ring_target { expr {$v / double($units)} }] um"
 
+# a net and every net that buffers repeat it, root first
+proc buffer_tree {net} {
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $nets
+}
+
 # the copy of a buffered net whose driver lies nearest a point
 proc nearest_copy {net target} {
     lassign $target tx ty
     set best $net
     set best_distance ""
-    set queue [list $net]
-    while {[llength $queue]} {
-        set queue [lassign $queue current]
-        set driver [driver_of $current]
-        if {$driver ne ""} {
-            lassign [centre $driver] x y
-            set distance [expr {abs($x - $tx) + abs($y - $ty)}]
-            if {$best_distance eq "" || $distance < $best_distance} {
-                set best $current
-                set best_distance $distance
-            }
-        }
-        foreach iterm [$current getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} continue
-            lappend queue [[$inst findITerm Y] getNet]
+    foreach copy [buffer_tree $net] {
+        set driver [driver_of $copy]
+        if {$driver eq ""} continue
+        lassign [centre $driver] x y
+        set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best $copy
+            set best_distance $distance
         }
     }
     return $best
@@ -183,19 +191,12 @@ proc anchor_register {target domain} {
     error "no register of $domain near the target on a leaf without port registers"
 }
 # the next scan input along a chain, through the hold buffers on the way,
-# or the scan_out port that ends it
+# and the scan_out port that ends a chain
 proc scan_successor {inst} {
-    set queue [list [[$inst findITerm QN] getNet]]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
+    foreach net [buffer_tree [[$inst findITerm QN] getNet]] {
         foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} continue
-            set load [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "SI"} {
+            if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "SI"} {
                 return $iterm
-            }
-            if {[string match BUF* [[$load getMaster] getName]]} {
-                lappend queue [[$load findITerm Y] getNet]
             }
         }
     }
@@ -209,18 +210,10 @@ proc chain_end {inst} {
             error "scan chain through [$inst getName] does not end"
         }
     }
-    set queue [list [[$inst findITerm QN] getNet]]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
+    foreach net [buffer_tree [[$inst findITerm QN] getNet]] {
         foreach bterm [$net getBTerms] {
             if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
                 return $index
-            }
-        }
-        foreach iterm [$net getITerms] {
-            set load [$iterm getInst]
-            if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$load getMaster] getName]]} {
-                lappend queue [[$load findITerm Y] getNet]
             }
         }
     }
@@ -269,12 +262,19 @@ dict for {port net} $port_nets {
 # D pins or other cells of the set, found backwards from those pins.
 set cone [dict create]
 set frontier {}
-for {set bit 0} {$bit < 14} {incr bit} {
-    lappend frontier [[pin_of "u_regs.u_counters.log\[$bit\]\$_SDFFE_PN0P_" D] getNet]
-}
 set sinks [dict create]
 for {set bit 0} {$bit < 14} {incr bit} {
-    dict set sinks [[pin_of "u_regs.u_counters.log\[$bit\]\$_SDFFE_PN0P_" D] getId] 1
+    set data [pin_of "u_regs.u_counters.log\[$bit\]\$_SDFFE_PN0P_" D]
+    lappend frontier [$data getNet]
+    dict set sinks [$data getId] 1
+}
+proc driver_term {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    error "[$inst getName] has no output"
 }
 set candidates [dict create]
 while {[llength $frontier]} {
@@ -294,13 +294,14 @@ while {$changed} {
     dict for {name inst} $candidates {
         if {[dict exists $cone $name]} continue
         set exclusive 1
-        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        set output [[driver_term $inst] getNet]
+        foreach iterm [$output getITerms] {
             if {[$iterm getIoType] ne "INPUT"} continue
             if {[dict exists $sinks [$iterm getId]] || [dict exists $cone [[$iterm getInst] getName]]} continue
             set exclusive 0
             break
         }
-        if {[llength [[[$inst findITerm Y] getNet] getBTerms]]} {
+        if {[llength [$output getBTerms]]} {
             set exclusive 0
         }
         if {$exclusive} {
@@ -338,7 +339,7 @@ puts "eco: [llength $lifted] fill cells lifted"
 routing_resources
 global_route -start_incremental
 
-# the old select goes, with the nets that only it used
+# the old select goes; the nets that only it used go after the edits
 dict for {name inst} $cone {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -348,13 +349,6 @@ dict for {name inst} $cone {
 }
 dict for {name inst} $cone {
     odb::dbInst_destroy $inst
-}
-foreach name [dict keys $touched] {
-    set net [dict get $touched $name]
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
-        dict unset touched $name
-    }
 }
 
 # Driven ports: each register's D pin leaves its old net. The frame's
