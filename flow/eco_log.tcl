@@ -448,7 +448,8 @@ proc seed {inst placed} {
     set count 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 20} continue
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        if {[llength [$net getITerms]] > 20 && ![string match eco_log_* [$net getName]]} continue
         foreach other [$net getITerms] {
             set peer [$other getInst]
             if {[dict exists $new_names [$peer getName]] && ![dict exists $placed [$peer getName]]} continue
@@ -487,6 +488,42 @@ while {[llength $waiting]} {
     set waiting $next
 }
 detailed_placement -max_displacement {40 20}
+
+# Timing repair of the new logic alone. Every start cell and every net that
+# the ECO did not make is untouchable, so repair resizes new cells and
+# buffers new nets; its buffers are new cells like the netlist's. Wires are
+# estimated from placement, the routed ones too.
+foreach inst [$block getInsts] {
+    if {[dict exists $statuses [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+foreach net [$block getNets] {
+    if {![string match eco_log_* [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+read_stage_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 30
+repair_timing -hold -hold_margin 10
+detailed_placement -max_displacement {40 20}
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $statuses [$inst getName]]} {
+        lappend added $inst
+    }
+}
+set repair_cells [expr {[llength $added] - [llength $cells]}]
+puts "eco: repair added $repair_cells cells"
 foreach inst [$block getInsts] {
     if {[dict exists $statuses [$inst getName]]} {
         $inst setPlacementStatus [dict get $statuses [$inst getName]]
@@ -567,8 +604,13 @@ foreach line [split [string trimright [read $handle] "\n"] "\n"] {
 close $handle
 close $chain_report
 
+set handle [open $reports/eco_log_added.txt w]
+puts $handle [join [lsort [lmap inst $added { string map {\\ {}} [$inst getName] }]] "\n"]
+close $handle
+
 set summary [open $reports/eco_log.txt w]
 puts $summary "cells added          [llength $added]"
+puts $summary "of them by repair    $repair_cells"
 puts $summary "cells removed        [dict size $cone]"
 puts $summary "fill removed         [llength $fill_removed]"
 puts $summary "nets to route        $unrouted_before"
