@@ -70,6 +70,12 @@ $(ECO_DIR)/12_final.odb: $(ECO_DIR)/12_final.sum
 $(ECO_DIR)/12_final.v $(ECO_DIR)/12_final.spef: $(ECO_DIR)/12_final.odb
 	@test -f $@
 
+# layout picture around the added cells (openroad's GUI, offscreen)
+$(ECO_DIR)/reports/layout_eco_log.png: $(ECO_DIR)/12_final.odb flow/eco_picture.tcl
+	rm -f $@
+	env OUT_DIR=$(ECO_DIR) timeout 900 openroad -gui -no_init flow/eco_picture.tcl > $(ECO_DIR)/logs/eco_picture.log 2>&1 || (tail -20 $(ECO_DIR)/logs/eco_picture.log; exit 1)
+	test -s $@
+
 $(ECO_DIR)/views.sum: FORCE $(ECO_DIR)/12_final.odb flow/views.tcl flow/block_lef.tcl flow/clock_tree.tcl $(ECO_BACKEND_COMMON)
 	$(call flow_sum)
 $(ECO_DIR)/views/llc_data.lef: $(ECO_DIR)/views.sum
@@ -77,7 +83,7 @@ $(ECO_DIR)/views/llc_data.lef: $(ECO_DIR)/views.sum
 
 .PHONY: llc_data_eco-route llc_data_eco-final llc_data_eco-views
 llc_data_eco-route: $(ECO_DIR)/11_log.odb
-llc_data_eco-final: $(ECO_DIR)/12_final.odb
+llc_data_eco-final: $(ECO_DIR)/12_final.odb $(ECO_DIR)/reports/layout_eco_log.png
 llc_data_eco-views: $(ECO_DIR)/views/llc_data.lef
 
 # sign-off of the ECO and the project's own checks on its database
