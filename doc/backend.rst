@@ -255,10 +255,17 @@ Yosys clones from a named one carry numbers, which move when the RTL adds
 cells, so ``flow/clone_names.py`` gives each clone the v1.0 number of the
 clone of the same named register.
 
-The gate change is the hand-written netlist ``eco/log_cells.v``: 162 logic
-cells and 25 scan flops, whose inputs are the QN pins of existing registers,
-the reset, scan enable and clock nets, and whose outputs are the D pins of
-the 14 log registers and of frame bit 9. ``flow/eco_log.tcl`` merges it into
+The gate change is the hand-written netlist ``eco/log_cells.v``: 181 logic
+cells, a scan enable buffer for each clock and 25 scan flops, whose inputs
+are the QN pins of existing registers, the reset, scan enable and clock
+nets, and whose outputs are the D pins of the 14 log registers and of frame
+bit 9. The bank selects come from pairwise comparisons of the four banks'
+kinds, side by side, and the decision to replace the held event from "some
+valid event is above the held kind", beside them, so that the log registers'
+paths are about eight gates deep, in SLVT cells. A first netlist that
+compared the banks as a tournament and then the winner with the held event
+(16 gates, RVT) missed setup by 820 ps at SS in a trial on the v1.0
+rebuild's block-delay database with estimated wires (runs/llc_data-eco.rst). ``flow/eco_log.tcl`` merges it into
 ``build/llc_data/12_final.odb``:
 
 #. It finds the v1.0 log select, the cells whose outputs reach only the log
@@ -274,6 +281,11 @@ the 14 log registers and of frame bit 9. ``flow/eco_log.tcl`` merges it into
 #. Fill within 9 um of the log registers and of the ring registers is
    removed. Every existing cell is locked, and each new cell starts at the
    mean of the existing pins that it connects to before detailed placement.
+#. Timing repair (repair_design, then setup with a 30 ps margin and hold with
+   10 ps) runs with every start cell and every net that the ECO did not make
+   marked untouchable, so it can only resize new cells and buffer new nets,
+   with wires estimated from placement. Its buffers are added cells like the
+   netlist's, and ``reports/eco_log_added.txt`` lists them all.
 #. The rewired nets lose their wires, and only they and the new nets are
    routed, after an incremental global route. The stage fails on a router
    marker or a net without a wire.

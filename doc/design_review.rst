@@ -319,7 +319,8 @@ case handled, and "open" where nothing covers it yet.
        tree. On the bank, routing only the changed nets once cost 22 ps of
        setup and 6 ps of hold.
      - Only the new and rewired nets are routed, every other net keeps its
-       wires, and no repair runs on existing cells. The new registers hang on
+       wires, and no repair touches existing cells or nets: the ECO's
+       repair sizes and buffers only its own. The new registers hang on
        existing ungated clock leaves that clock no port register, with no
        new clock buffer. Flat timing runs on the ECO database.
      - the ECO stage's route figures, the ECO's sign-off run and

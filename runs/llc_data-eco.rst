@@ -37,6 +37,9 @@ seed was drawn. The new runs fail at once on the v1.0 RTL.
 Merge and equivalence on the stitched database
 ----------------------------------------------
 
+This and the next section ran with the first netlist (187 cells), whose
+timing the section "Timing trial and the second netlist" below replaced.
+
 ``flow/eco_log.tcl``, cut before its route, merged ``eco/log_cells.v`` into
 ``build/llc_data/8_stitch.odb`` (no clock tree yet, so the leaf test was
 left out for that run). It removed the 99 cells of the v1.0 log select and
@@ -72,3 +75,52 @@ bank's ECO round and left 1 GB free. The router works over the whole die.
 It showed no marker after the first tenth and 506 after the second. Whether the router keeps every other net's wires, as DR-27
 requires, is not known until the stage runs on the final database, where
 the frozen check counts the rerouted nets.
+
+Timing trial and the second netlist
+-----------------------------------
+
+A trial of the stage on ``11_blocks.odb`` of the v1.0 rebuild (the routed
+top with the bank delay buffers), stopped after the incremental global
+route, timed the new paths with wires estimated from global routing
+(``estimate_parasitics -global_routing``, SS for setup, FF for hold). It
+was a scratch copy of ``flow/eco_log.tcl`` with reports added; its scripts
+are not committed. With the first netlist:
+
+::
+
+   setup clk        u_regs.u_counters.log[7]/D     -820.5 ps
+                    (event_kind[2] -> 16 gates -> log[7]; RVT x1 cells,
+                    up to 370 ps of slew on the select's fanout of 14)
+   setup ring->clk  clear_value[1] -> log[7]/D      -149.4 ps against the
+                    889 ps crossing bound
+   max slew         scan enable of the ring leaf    533 ps (limit 320): the
+                    20 ring flops hung on one existing enable net of 25 loads
+
+The netlist was rewritten (208 cells): each bank's select is the AND of its
+valid and of "beats every other valid bank", from the six pairwise kind
+comparisons and their complements, so the selects are five gates from the
+registers; replacement is taken from "some valid event is above the held
+kind" in parallel with the selects; the critical cells are SLVT and the
+select and replace nets are driven by x2 cells; each group's flops take
+the scan enable through a BUFx4f of their own. The old and new netlists
+were compared in Yosys (cells read from the kit's Liberty, flops matched
+by the names of their QN nets, ``equiv_make``, ``equiv_simple -seq 2``,
+``equiv_induct -seq 2``, ``equiv_status -assert``): equal. The same script
+fails on a copy with one select input swapped (11 unproven points). This
+was a scratch check; the sign-off equivalence of the ECO database against
+the patched RTL's synthesis is the check that counts.
+
+The stage now also repairs the new logic with every start cell and net
+untouchable (backend chapter, section Error log ECO). The same trial with
+the second netlist and the repair, wires estimated from placement:
+
+::
+
+   repair           4 buffers on 2 nets (slew); setup and hold repair found
+                    only existing endpoints, which it may not touch
+   setup clk        log[7]/D                        +131.3 ps
+   setup ring->clk  log[7]/D                        +240.6 ps
+   hold  clk        u_clear_sync.q/SI               +16.6 ps
+   hold  ring_clk   u_clear_sync.q/SI               +12.9 ps
+   max slew         no new pin; three existing pins over the limit by up to
+                    16 ps under this estimate
