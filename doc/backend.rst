@@ -278,14 +278,19 @@ rebuild's block-delay database with estimated wires (runs/llc_data-eco.rst). ``f
    reaches. The new flops extend that register's chain, ahead of its
    successor, so chain 9 grows by 5 flops and chain 11 by 20, and
    ``reports/scan_chains.txt`` gives the new lengths.
-#. Fill within 9 um of the log registers and of the ring registers is
-   removed. Every existing cell is locked, and each new cell starts at the
-   mean of the existing pins that it connects to before detailed placement.
+#. Every existing cell is locked, and each new cell starts at the mean of
+   the existing pins that it connects to. The final database is filled, so
+   the fill within 9 um of the log registers and of the ring registers, and
+   within 3 um and two rows of each new cell's starting point, is lifted
+   before detailed placement (a first run that lifted only the first kind
+   could not place 33 cells, DPL-0036). Lifted fill comes back wherever it
+   overlaps no new cell, with its name and status.
 #. Timing repair (repair_design, then setup with a 30 ps margin and hold with
    10 ps) runs with every start cell and every net that the ECO did not make
    marked untouchable, so it can only resize new cells and buffer new nets,
    with wires estimated from placement. Its buffers are added cells like the
-   netlist's, and ``reports/eco_log_added.txt`` lists them all.
+   netlist's, get fill lifted around them in the same way, and are placed
+   again; ``reports/eco_log_added.txt`` lists all added cells.
 #. The rewired nets lose their wires, and only they and the new nets are
    routed, after an incremental global route. The stage fails on a router
    marker or a net without a wire.

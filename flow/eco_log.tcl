@@ -316,24 +316,70 @@ set handle [open $reports/eco_log_removed.txt w]
 puts $handle [join [lmap name $removed { string map {\\ {}} $name }] "\n"]
 close $handle
 
-# Free sites: the fill in a box around each target goes for the
-# placement, and comes back where no new cell lands.
-set fill_half [expr {round(9.0 * $units)}]
+# Free sites: fill goes from boxes around the targets now, and around each
+# new cell's starting point before it is legalized, and comes back where no
+# new cell lands. Boxes are sorted into bins of 10 um, so that each fill
+# cell is compared with the boxes near it only.
 set lifted {}
-foreach target [list $core_target $ring_target] {
-    lassign $target tx ty
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
-        lassign [centre $inst] x y
-        if {abs($x - $tx) <= $fill_half && abs($y - $ty) <= $fill_half} {
-            set box [$inst getBBox]
-            lappend lifted [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] [$inst getPlacementStatus] \
-                [$inst getLocation] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            odb::dbInst_destroy $inst
+proc lift_fill {boxes} {
+    global block units lifted statuses
+    set bin [expr {10 * $units}]
+    set bins [dict create]
+    foreach box $boxes {
+        lassign $box xl yl xh yh
+        for {set i [expr {$xl / $bin}]} {$i <= $xh / $bin} {incr i} {
+            for {set j [expr {$yl / $bin}]} {$j <= $yh / $bin} {incr j} {
+                dict lappend bins "$i $j" $box
+            }
         }
     }
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+        set fill [$inst getBBox]
+        set fxl [$fill xMin]
+        set fyl [$fill yMin]
+        set fxh [$fill xMax]
+        set fyh [$fill yMax]
+        set key "[expr {$fxl / $bin}] [expr {$fyl / $bin}]"
+        if {![dict exists $bins $key]} continue
+        foreach box [dict get $bins $key] {
+            lassign $box xl yl xh yh
+            if {$fxl < $xh && $xl < $fxh && $fyl < $yh && $yl < $fyh} {
+                # the status it had before the stage locked it
+                set status [$inst getPlacementStatus]
+                if {[info exists statuses] && [dict exists $statuses [$inst getName]]} {
+                    set status [dict get $statuses [$inst getName]]
+                }
+                lappend lifted [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] $status \
+                    [$inst getLocation] $fxl $fyl $fxh $fyh]
+                odb::dbInst_destroy $inst
+                incr count
+                break
+            }
+        }
+    }
+    return $count
 }
-puts "eco: [llength $lifted] fill cells lifted"
+proc box_around {x y half_x half_y} {
+    list [expr {$x - $half_x}] [expr {$y - $half_y}] [expr {$x + $half_x}] [expr {$y + $half_y}]
+}
+set fill_half [expr {round(9.0 * $units)}]
+set count [lift_fill [list [box_around {*}$core_target $fill_half $fill_half] [box_around {*}$ring_target $fill_half $fill_half]]]
+puts "eco: $count fill cells lifted around the targets"
+# around a new cell: 3 um each side, and two rows above and below
+set cell_half_x [expr {round(3.0 * $units)}]
+set cell_half_y [expr {round(0.54 * $units) + 1}]
+proc lift_fill_around {insts} {
+    global cell_half_x cell_half_y
+    set boxes {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $cell_half_x}] [expr {[$box yMin] - $cell_half_y}] \
+            [expr {[$box xMax] + $cell_half_x}] [expr {[$box yMax] + $cell_half_y}]]
+    }
+    lift_fill $boxes
+}
 
 # incremental global route from here on
 routing_resources
@@ -487,6 +533,7 @@ while {[llength $waiting]} {
     }
     set waiting $next
 }
+puts "eco: [lift_fill_around $added] fill cells lifted around the new cells"
 detailed_placement -max_displacement {40 20}
 
 # Timing repair of the new logic alone. Every start cell and every net that
@@ -509,13 +556,20 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 10
-detailed_placement -max_displacement {40 20}
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
 }
 foreach net [$block getNets] {
     $net setDoNotTouch 0
 }
+set repaired {}
+foreach inst [$block getInsts] {
+    if {![dict exists $statuses [$inst getName]] && ![dict exists $new_names [$inst getName]]} {
+        lappend repaired $inst
+    }
+}
+puts "eco: [lift_fill_around $repaired] fill cells lifted around the repair's cells"
+detailed_placement -max_displacement {40 20}
 set added {}
 foreach inst [$block getInsts] {
     if {![dict exists $statuses [$inst getName]]} {
