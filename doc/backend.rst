@@ -256,7 +256,8 @@ cells, so ``flow/clone_names.py`` gives each clone the v1.0 number of the
 clone of the same named register.
 
 The gate change is the hand-written netlist ``eco/log_cells.v``: 181 logic
-cells, a scan enable buffer for each clock and 25 scan flops, whose inputs
+cells, for each clock a scan enable buffer and a buffer from the last new
+flop to the chain's next register, and 25 scan flops, whose inputs
 are the QN pins of existing registers, the reset, scan enable and clock
 nets, and whose outputs are the D pins of the 14 log registers and of frame
 bit 9. The bank selects come from pairwise comparisons of the four banks'
@@ -285,10 +286,16 @@ rebuild's block-delay database with estimated wires (runs/llc_data-eco.rst). ``f
    before detailed placement (a first run that lifted only the first kind
    could not place 33 cells, DPL-0036). Lifted fill comes back wherever it
    overlaps no new cell, with its name and status.
-#. Timing repair (repair_design, then setup with a 30 ps margin and hold with
-   10 ps) runs with every start cell and every net that the ECO did not make
-   marked untouchable, so it can only resize new cells and buffer new nets,
-   with wires estimated from placement. Its buffers are added cells like the
+#. Timing repair (repair_design with 20% slew and load margins, then setup
+   with a 30 ps margin and hold with 10 ps) runs with every start cell and
+   every net that the ECO did not make marked untouchable, so it can only
+   resize new cells and buffer new nets, with wires estimated from
+   placement. The margins stand for the routed wires, which the estimate
+   reads low: the first complete run, without them, left the scan input of
+   the chain's next register at 358 ps against 320. An existing net that a
+   new cell reads from far off cannot be buffered this way (a trial that
+   allowed it stopped on RSZ-3006, a load pin that may not be touched), and
+   event_line[35] read 333 ps in that run; this is open. Its buffers are added cells like the
    netlist's, get fill lifted around them in the same way, and are placed
    again; ``reports/eco_log_added.txt`` lists all added cells.
 #. The rewired nets lose their wires, and only they and the new nets are

@@ -222,7 +222,9 @@ module llc_log_eco (
     SDFHx1_ASAP7_75t_L \u_regs.u_registers.u_clear_sync.d$_SDFFE_PN0P_  (.CLK(core_clock), .D(done_d), .SE(core_se), .SI(snapshot_n), .QN(done_n));
     SDFHx1_ASAP7_75t_L \u_regs.u_counters.u_clear_sync.stage1$_DFF_P_  (.CLK(core_clock), .D(pending_stage1_d), .SE(core_se), .SI(done_n), .QN(pending_stage1_n));
     SDFHx1_ASAP7_75t_L \u_regs.u_counters.u_clear_sync.q$_DFF_P_  (.CLK(core_clock), .D(pending_seen_d), .SE(core_se), .SI(pending_stage1_n), .QN(pending_seen_n));
-    assign core_scan_out = pending_seen_n;
+    // the chain's next register may lie far off: a buffer drives the way
+    BUFx4f_ASAP7_75t_R eco_core_scan_out (.A(pending_seen_n), .Y(core_chain_out));
+    assign core_scan_out = core_chain_out;
 
     // ring write to LOG while no request or acknowledge is seen
     AND4x1_ASAP7_75t_R eco_address_high (.A(frame_n[23]), .B(frame_n[22]), .C(frame_n[21]), .D(frame_n[20]), .Y(address_high));
@@ -302,6 +304,7 @@ module llc_log_eco (
     SDFHx1_ASAP7_75t_L \u_regs.u_registers.u_clear_sync.stage1$_DFF_P_  (.CLK(ring_clock), .D(done_stage1_d), .SE(ring_se), .SI(clear_pending_n), .QN(done_stage1_n));
     SDFHx1_ASAP7_75t_L \u_regs.u_registers.u_clear_sync.q$_DFF_P_  (.CLK(ring_clock), .D(done_seen_d), .SE(ring_se), .SI(done_stage1_n), .QN(done_seen_n));
     SDFHx1_ASAP7_75t_L \u_regs.u_registers.shadow[94]$_SDFFE_PP0P_  (.CLK(ring_clock), .D(shadow_d), .SE(ring_se), .SI(done_seen_n), .QN(shadow_n));
-    assign ring_scan_out = shadow_n;
+    BUFx4f_ASAP7_75t_R eco_ring_scan_out (.A(shadow_n), .Y(ring_chain_out));
+    assign ring_scan_out = ring_chain_out;
 
 endmodule

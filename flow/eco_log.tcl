@@ -553,7 +553,10 @@ foreach net [$block getNets] {
 read_stage_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-repair_design
+# Placement estimates read slews up to 40 ps low against the routed ones
+# (the chain's next register in the first run on the final database),
+# hence the margins.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 10
 foreach inst [$block getInsts] {

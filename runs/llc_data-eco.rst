@@ -1,12 +1,10 @@
 Error log ECO (release 1.1)
-==========================
+===========================
 
 Release 1.1 changes the error log (Interface chapter, section Error log) as
-an ECO on the v1.0 top. This record holds what has run so far. The ECO stage
-has not yet run on the v1.0 final database, so there is no ECO layout, no
-sign-off run of ``signoff/llc_data_eco.toml`` beyond its function checks,
-and no flat timing of the ECO. The v1.0 databases were being rebuilt from an
-empty ``build/`` on a new machine when this record was written.
+an ECO on the v1.0 top. This record holds what has run so far. The section
+"ECO stage on the final database" at the end gives the first complete run
+of the stage and what it left open.
 
 Function of the patched copy
 ----------------------------
@@ -124,3 +122,91 @@ the second netlist and the repair, wires estimated from placement:
    hold  ring_clk   u_clear_sync.q/SI               +12.9 ps
    max slew         no new pin; three existing pins over the limit by up to
                     16 ps under this estimate
+
+ECO stage on the final database
+-------------------------------
+
+The v1.0 top was rebuilt from the stages a previous run had left in
+``build/`` (``make llc_data-final`` at e13c259, from the top's ECO round on;
+the bank, its views and its sign-off run, SIGNOFF PASS, came from that
+earlier run). Its final database read setup +10.3 ps and hold +6.8 ps in the
+flow's own report, as in the release run.
+
+``make llc_data_eco-route`` at 1443be0 (the 208-cell netlist, eight
+threads), then ``make llc_data_eco-final``:
+
+::
+
+   cells added          212 (208 of the netlist, 4 repair buffers on 2 nets)
+   cells removed        99 (the v1.0 log select)
+   fill lifted          18,291 around the targets, 22,849 around the new
+                        cells, 254 around the repair's buffers
+   fill removed         1,143 (under new cells); the rest restored
+   nets to route        343 (new and rewired)
+   detailed route       0th pass 38 min; markers 1,605, 389, 367, 20, 0
+                        after passes 0 to 4; 1 h 25 min, peak 32.8 GB
+   router markers       0, unrouted nets 0; the stage took 1 h 33 min
+   chains               9: 2,300 flops, 11: 189 flops
+   final, flow report   setup SS +9.4 ps, TNS 0, hold FF +6.2 ps
+   max slew, flow       3 pins over 320 ps: u_read_output.out_beat[253]/SI
+                        358.5 ps (the chain's next register after the new
+                        core flops, driven by the last new flop's QN),
+                        eco_line_8/A2 342.9 ps and event_line[35]/QN
+                        333.5 ps (an existing net with a new far load)
+
+Two earlier attempts of the stage stopped before routing: one could not
+place 33 cells because the final database is filled (DPL-0036), and one
+tried to remove fill that the repair's marks still protected (ODB-0362);
+both were mended in 1443be0. A third attempt, run beside the v1.0 top's
+sign-off command at six jobs, was killed by the kernel for memory in its
+router's first pass (32 GB), and the v1.0 top's sign-off run was stopped
+with it; the stage was then run alone.
+
+The slew misses were not seen in the trial, whose estimate read
+out_beat[253]/SI 5 ps over and did not list event_line[35]. The repair
+could not mend them, since it was allowed only the new nets. The netlist
+now gives each chain's exit a buffer (210 cells; the same scratch Yosys
+comparison with the first netlist passes), and repair_design runs with 20%
+slew and load margins. A trial that also let the repair buffer the existing
+nets that new cells read stopped on RSZ-3006: it would have put a buffer
+before out_beat[253]/SI, a pin of an untouchable cell. That change was
+dropped. event_line[35] stays open: its new load needs a buffer of its own,
+for example by insert_buffer on the new cells' load pins of each read net
+whose estimated slew passes the limit with margin. None of this has been
+routed yet. A trial of the committed stage up to its route (the 210-cell
+netlist, margins, only new nets repairable) on the v1.0 final database added
+10 repair buffers and ran to the end; its placement estimate still reads
+out_beat[253]/SI at 324.8 ps, so the chain exit is not mended by the buffer
+alone.
+
+Checks on the ECO database of 1443be0
+-------------------------------------
+
+=========================  ==================================================
+Check                      Result
+=========================  ==================================================
+scan flush                 ``make scan-flush-llc_data_eco``: FLUSH PASS, 12
+                           chains, 21,003 flops (chain 9: 2,300, chain 11:
+                           189)
+reset check                ``make reset-x-eco``: RESET X PASS (374 clk and 80
+                           ring_clk cycles)
+flat timing                ``make flat-timing-eco``: func SS setup +5.3 ps,
+                           func FF hold +5.2 ps, shift SS setup +216.5 ps,
+                           shift FF hold +5.2 ps; port-register skew 30.4 ps
+                           for u_bank0 (27.9, 29.2, 28.5 for u_bank1 to 3)
+                           against 30: FAIL. v1.0: 28.0, 28.0, 29.2, 28.6
+budgets                    from that flat run: the SS slack of ``inj`` into
+                           u_bank1 fell from 370.5 to 357.7 ps, the largest
+                           change of the 24 rows. doc/budgets_flat.inc and
+                           doc/bus_table.rst stay those of v1.0, since the
+                           ECO is not signed off
+frozen, goals              ``signoff run signoff/llc_data_eco.toml --only
+                           frozen,goals``: frozen PASS (placement: 99 listed
+                           removals, clock_tree: 25 listed registers);
+                           cells_added 212, cells_removed 99, cells_resized 0,
+                           cells_moved 0, nets_rerouted 654 against the goal
+                           of 600: FAIL. A first run with the pattern
+                           ``FILLER_*`` in the exceptions failed, because fill
+                           is not counted as a change and the pattern matched
+                           nothing; it was taken out
+=========================  ==================================================

@@ -53,7 +53,7 @@ llc_data-closure           cts           31a5976  -0.0      -0.0      +4.5      
 llc_data-closure           groute        31a5976  -0.7      -0.7      +0.3       0                             38,975 instances
 llc_data-closure           droute        31a5976  -29.9     -588.6    -9.1       0         0                  37 min 49 s; ECO stopped, RSZ-3006
 llc_data-closure           cts           31a5976  -1.4      -2.5      +6.7                                      flow 2e6fc9e, station inverters
-llc_data-closure           groute        31a5976                                                             stopped, DPL-0036 on 2 hold buffers
+llc_data-closure           groute        31a5976                                                              stopped, DPL-0036 on 2 hold buffers
 llc_data-closure           cts           31a5976  -4.3      -4.3      +8.6                                      flow a42ce14, station buffers
 llc_data-closure           groute        31a5976  -12.6     -73.2     +9.5       0                             38,241 instances
 llc_data-closure           droute        31a5976  -31.8     -427.4    -2.8       0         0                  33 min 46 s, mesh_in worst
@@ -64,7 +64,10 @@ llc_data-closure           droute        31a5976  -29.7     -498.8    -9.4      
 llc_data-closure           ECO 1         31a5976  -37.0     -308.9    +6.8       0         0                  bank delay buffers recounted
 llc_data-closure           swap, final   31a5976  +10.3     0         +6.8       0         0                  flat skew 29.2 ps; SIGNOFF PASS
 release                    signoff       31a5976  +10.3     0         +6.8       0         0                  3ee726f clean, 3 h 13 min; both PASS
-llc_data-eco               merge         (b)                                                         equiv 6 of 6 on the stitched db
+llc_data-eco               merge         (b)                                                                  equiv 6 of 6 on the stitched db
+llc_data-eco               trial         (b)      -820.5                                                      new paths only, first netlist, estimated wires
+llc_data-eco               trial         (b)      +131.3              +12.9                                   new paths only, second netlist and repair
+llc_data-eco               ECO, final    (b)      +9.4      0         +6.2       0         0                  212 cells added, route 1 h 33 min
 =========================  ============  =======  ========  ========  =========  ========  =====  ==========  =================================
 
 (a) 81538ef or 033de8d, see the record.

@@ -40,15 +40,25 @@ changes LOG to keep the most severe event since it was last cleared, adds an
 overflow bit and a clear that compares the value software read (Interface
 chapter, section Error log), as an ECO on the routed v1.0 top: `eco/rtl.patch`
 and `eco/bench.patch` on a copy of the frozen sources, the hand netlist
-`eco/log_cells.v` (187 cells) merged by `flow/eco_log.tcl`, and the
-configuration `signoff/llc_data_eco.toml`. What has run is in
-runs/llc_data-eco.rst: bench, coverage and mutants of the patched copy pass,
-the reset check passes on it, and the merged netlist passes the sign-off
-equivalence check against the patched RTL's synthesis on the stitched
-database. The ECO stage has not run on the v1.0 final database, so its
-layout, frozen check, sign-off, flat timing, scan flush and views are still
-to come. The v1.0 flow, RTL and constraints are unchanged, and `make`
-builds v1.0 as before.
+`eco/log_cells.v` merged by `flow/eco_log.tcl`, and the configuration
+`signoff/llc_data_eco.toml`. What has run is in runs/llc_data-eco.rst.
+The bench, coverage and mutants of the patched copy pass, and so does the
+reset check on it. The ECO stage (at 1443be0) ran on the v1.0 final
+database: 212 cells added, 99 removed, 343 nets routed with no marker. Its
+final database reads setup +9.4 ps and hold +6.2 ps in the flow's report.
+Scan flush passes on it (12 chains, 21,003 flops). It does not pass yet:
+
+- flat port-register skew is 30.4 ps for u_bank0, against 30;
+- three pins are over the 320 ps slew limit in the flow's report
+  (event_line[35] at 333 ps, and the scan input after the new core flops
+  at 358 ps);
+- the bus `inj` of u_bank1 lost 12.8 ps of SS slack in the flat run;
+- 654 nets were rerouted, against the ECO's own goal of 600 (the router
+  ripped up 311 neighbours of the 343 nets it was given).
+
+The netlist and stage that followed (a chain-exit buffer, slew margins in
+the ECO's repair) have not been routed. The v1.0 flow, RTL and constraints
+are unchanged, and `make` builds v1.0 as before.
 
 The RTL is frozen at commit 31a5976 (the bank's RTL is unchanged since
 36935e5). The die is 596.106 x 282.69 um and the bank outline 236.52 x
@@ -95,13 +105,21 @@ timing repair (a full reroute when the incremental one stops on GRT-0116);
 a bad case for flat timing's mesh channel guard, which fails as it must.
 
 Open:
-- Release 1.1: the ECO stage on the v1.0 final database, its sign-off run
-  with the frozen exceptions (the removed select cells and fill, the new
-  flops), flat timing, scan flush with chains 9 and 11 at their new
-  lengths, check-targets, the bus table and budgets from the ECO database,
-  the ECO's views, and the tag v1.1. A rehearsal showed that the router
-  works over the whole die in its first pass (runs/llc_data-eco.rst), so
-  whether it keeps every other net's wires is still to be seen.
+- Release 1.1:
+  - the misses above: the new core flops hang on a leaf whose latency moves
+    a top register that exchanges data with u_bank0, and a far read
+    (event_line[35]) needs a buffer on its new load;
+  - a second ECO route, which takes about 1 h 35 min on this machine;
+  - the ECO's complete sign-off run (see runs/llc_data-eco.rst for the part
+    that ran) and its views;
+  - check-targets, bus table and budgets from a passing ECO database;
+  - the tag v1.1.
+
+  The frozen check passes with the 25 new registers and the 99 removed
+  cells listed (`signoff run ... --only frozen,goals`; no cell moved or
+  resized). The v1.0 top's sign-off run on the rebuilt database was
+  stopped for memory this session. Its final database reads the release
+  figures (setup +10.3 ps, hold +6.8 ps).
 - Flat skew has 0.8 ps of margin. Each bank's own port registers spread from
   29 ps before to 27 ps after their mean (write buffer slot 0 early, delta
   high half late), and bringing that in has not been tried.
