@@ -200,6 +200,8 @@ budgets                    from that flat run: the SS slack of ``inj`` into
                            change of the 24 rows. doc/budgets_flat.inc and
                            doc/bus_table.rst stay those of v1.0, since the
                            ECO is not signed off
+check-targets              scripts/check_targets.tcl on the ECO database (run
+                           directly, see below): meets its targets
 frozen, goals              ``signoff run signoff/llc_data_eco.toml --only
                            frozen,goals``: frozen PASS (placement: 99 listed
                            removals, clock_tree: 25 listed registers);
@@ -210,3 +212,50 @@ frozen, goals              ``signoff run signoff/llc_data_eco.toml --only
                            is not counted as a change and the pattern matched
                            nothing; it was taken out
 =========================  ==================================================
+
+``make check-targets-eco`` did not run its check: its recursive make found
+the ECO stage's inputs changed (the stage script had been edited while the
+checks ran) and started the stage again, which stopped on RSZ-3006 before
+writing a database. The routed databases of 1443be0 were left as they were,
+and the check was then run by its command line on them. The stage log under
+``build/`` is that of the stopped run.
+
+The layout picture runs/llc_data-eco.png is ``reports/layout_eco_log.png``
+of ``make llc_data_eco-final`` (the added cells highlighted, signal wires
+shown), reduced in colours with pngquant.
+
+Sign-off run on the ECO database of 1443be0
+-------------------------------------------
+
+``signoff run signoff/llc_data_eco.toml -j 12`` was started at 08:31 on the
+databases above, with the first [frozen] exceptions (the ``FILLER_*``
+pattern still in them). It had not ended when this record was written
+(09:35); the checks that had reported:
+
+::
+
+   PASS  lock, size, structure, design, grid, lvs, rtl, placement,
+         coverage, bench (16 of 16), corners, crossings, gatesim, macros,
+         clocks (16 of 16), constrained, exceptions, sdc, routing (6 of 6)
+   PASS  equiv        6 of 6 items passed, 967 s (the merged layout netlist
+                      against the patched RTL's synthesis)
+   PASS  slack        36 of 36 items passed, 1940 s
+   FAIL  frozen       the FILLER_* pattern matched no change (mended since,
+                      see the checks above)
+   FAIL  electrical   slew/func/SS and slew/shift/SS: 3 pins over;
+                      worst u_read_output.out_beat[253]/SI 0.3585 ns,
+                      eco_line_8/A2 0.3429 ns (at most 0.32)
+   FAIL  parasitics   SS, TT, FF: 43 of 36,545 loaded nets have no or
+                      partial parasitics: _00976_, clknet_leaf_99_clk_regs,
+                      eco_log_clear_value_d_14, eco_log_clear_value_d_8,
+                      eco_log_clear_value_d_2 and 38 more
+   not reported yet: drc, power, ir, mutants, goals, levels, record
+
+The parasitics failure is not explained yet. The routing check finds no
+open or short. The sign-off command's own SPEF of eco_log_clear_value_d_14
+was read: it has both pins and a resistor path from the driver
+(eco_clear_value_next_14/Y) to the load (u_regs.clear_value[14]/D). The new
+flops are written with the same escapes as the old ones in both the SPEF
+and the netlist. The 43 nets include the core clock leaf that the new flops
+joined and the new ring flops' D nets, so the check's list
+(build/signoff/llc_data_eco/parasitics) is the place to start.

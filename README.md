@@ -55,6 +55,11 @@ Scan flush passes on it (12 chains, 21,003 flops). It does not pass yet:
 - the bus `inj` of u_bank1 lost 12.8 ps of SS slack in the flat run;
 - 654 nets were rerouted, against the ECO's own goal of 600 (the router
   ripped up 311 neighbours of the 343 nets it was given).
+- the sign-off command, run on it but stopped at the landing time, passed
+  equiv (the merged netlist against the patched RTL), slack (36 of 36),
+  clocks, routing, LVS and the function checks, and failed electrical (the
+  slew pins above) and parasitics (43 nets with no or partial parasitics,
+  cause not yet found); drc, power, ir and mutants had not reported.
 
 The netlist and stage that followed (a chain-exit buffer, slew margins in
 the ECO's repair) have not been routed. The v1.0 flow, RTL and constraints
