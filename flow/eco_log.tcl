@@ -433,7 +433,10 @@ foreach cell $cells {
     if {$master eq "NULL"} {
         error "no master $master_name"
     }
-    set inst [odb::dbInst_create $block $master $name]
+    # Bus brackets in a name are escaped in the database, as the v1.0
+    # registers' are: a bare bracket reads as a bit index to the timer, whose
+    # parasitics then miss the cell's pins (43 nets in the first run).
+    set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
     if {$inst eq "NULL"} {
         error "cannot create $name"
     }

@@ -251,11 +251,15 @@ pattern still in them). It had not ended when this record was written
                       eco_log_clear_value_d_2 and 38 more
    not reported yet: drc, power, ir, mutants, goals, levels, record
 
-The parasitics failure is not explained yet. The routing check finds no
-open or short. The sign-off command's own SPEF of eco_log_clear_value_d_14
-was read: it has both pins and a resistor path from the driver
-(eco_clear_value_next_14/Y) to the load (u_regs.clear_value[14]/D). The new
-flops are written with the same escapes as the old ones in both the SPEF
-and the netlist. The 43 nets include the core clock leaf that the new flops
-joined and the new ring flops' D nets, so the check's list
-(build/signoff/llc_data_eco/parasitics) is the place to start.
+The routing check finds no open or short, and the sign-off command's own
+SPEF of eco_log_clear_value_d_14 has both pins and a resistor path from the
+driver to the load. The check takes its list from the timer's
+report_parasitic_annotation (build/signoff/llc_data_eco/timing/*/sta.tcl).
+The 43 nets are those that reach a new register whose name has a bus
+bracket (clear_value[n], snapshot[94], shadow[94]), the clock leaves among
+them. The v1.0 registers carry escaped brackets in the database
+(``clear_value\[14\]``), while the stage created the new ones with bare
+brackets, which the timer reads as a bit index, so the SPEF's escaped name
+finds no cell. That is the probable cause; it is not yet shown by a run.
+The stage now creates the new registers with escaped brackets (not routed
+yet).
