@@ -249,7 +249,8 @@ pattern still in them). It had not ended when this record was written
                       partial parasitics: _00976_, clknet_leaf_99_clk_regs,
                       eco_log_clear_value_d_14, eco_log_clear_value_d_8,
                       eco_log_clear_value_d_2 and 38 more
-   not reported yet: drc, power, ir, mutants, goals, levels, record
+   PASS  mutants (reported after 09:32)
+   not reported yet: drc, power, ir, goals, levels, record
 
 The routing check finds no open or short, and the sign-off command's own
 SPEF of eco_log_clear_value_d_14 has both pins and a resistor path from the

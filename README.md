@@ -59,10 +59,12 @@ Scan flush passes on it (12 chains, 21,003 flops). It does not pass yet:
   equiv (the merged netlist against the patched RTL), slack (36 of 36),
   clocks, routing, LVS and the function checks, and failed electrical (the
   slew pins above) and parasitics (43 nets with no or partial parasitics,
-  cause not yet found); drc, power, ir and mutants had not reported.
+  probably because the new registers' names carried bare bus brackets in
+  the database); mutants passed later, and drc, power and ir had not
+  reported.
 
 The netlist and stage that followed (a chain-exit buffer, slew margins in
-the ECO's repair) have not been routed. The v1.0 flow, RTL and constraints
+the ECO's repair, escaped register names) have not been routed. The v1.0 flow, RTL and constraints
 are unchanged, and `make` builds v1.0 as before.
 
 The RTL is frozen at commit 31a5976 (the bank's RTL is unchanged since
