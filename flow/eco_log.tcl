@@ -341,9 +341,21 @@ proc lift_fill {boxes} {
         set fyl [$fill yMin]
         set fxh [$fill xMax]
         set fyh [$fill yMax]
-        set key "[expr {$fxl / $bin}] [expr {$fyl / $bin}]"
-        if {![dict exists $bins $key]} continue
-        foreach box [dict get $bins $key] {
+        # A fill cell is smaller than a bin, so the bins it touches are
+        # those of its corners, and a box that overlaps it is in one of them.
+        set near {}
+        set keys {}
+        foreach x [list $fxl $fxh] {
+            foreach y [list $fyl $fyh] {
+                lappend keys "[expr {$x / $bin}] [expr {$y / $bin}]"
+            }
+        }
+        foreach key [lsort -unique $keys] {
+            if {[dict exists $bins $key]} {
+                lappend near {*}[dict get $bins $key]
+            }
+        }
+        foreach box $near {
             lassign $box xl yl xh yh
             if {$fxl < $xh && $xl < $fxh && $fyl < $yh && $yl < $fyh} {
                 # the status it had before the stage locked it
@@ -556,9 +568,9 @@ foreach net [$block getNets] {
 read_stage_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-# Placement estimates read slews up to 40 ps low against the routed ones
-# (the chain's next register in the first run on the final database),
-# hence the margins.
+# Placement estimates read slews low against the routed ones (33 ps at the
+# chain's next register in the first run on the final database), hence the
+# margins.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 10
@@ -568,20 +580,18 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
     $net setDoNotTouch 0
 }
+set added {}
 set repaired {}
 foreach inst [$block getInsts] {
-    if {![dict exists $statuses [$inst getName]] && ![dict exists $new_names [$inst getName]]} {
-        lappend repaired $inst
+    if {![dict exists $statuses [$inst getName]]} {
+        lappend added $inst
+        if {![dict exists $new_names [$inst getName]]} {
+            lappend repaired $inst
+        }
     }
 }
 puts "eco: [lift_fill_around $repaired] fill cells lifted around the repair's cells"
 detailed_placement -max_displacement {40 20}
-set added {}
-foreach inst [$block getInsts] {
-    if {![dict exists $statuses [$inst getName]]} {
-        lappend added $inst
-    }
-}
 set repair_cells [expr {[llength $added] - [llength $cells]}]
 puts "eco: repair added $repair_cells cells"
 foreach inst [$block getInsts] {

@@ -263,4 +263,7 @@ them. The v1.0 registers carry escaped brackets in the database
 brackets, which the timer reads as a bit index, so the SPEF's escaped name
 finds no cell. That is the probable cause; it is not yet shown by a run.
 The stage now creates the new registers with escaped brackets (not routed
-yet).
+yet). After this run the fill lifting also looks up each fill cell by all
+four corners' bins, where it looked up only its lower-left corner's, which
+could miss a box that overlaps a fill cell across a bin's edge; also not
+routed yet.

@@ -53,8 +53,8 @@ Scan flush passes on it (12 chains, 21,003 flops). It does not pass yet:
   (event_line[35] at 333 ps, and the scan input after the new core flops
   at 358 ps);
 - the bus `inj` of u_bank1 lost 12.8 ps of SS slack in the flat run;
-- 654 nets were rerouted, against the ECO's own goal of 600 (the router
-  ripped up 311 neighbours of the 343 nets it was given).
+- 654 nets were rerouted, against the ECO's own goal of 600 (311 nets beyond
+  the 343 that the stage gave the router).
 - the sign-off command, run on it but stopped at the landing time, passed
   equiv (the merged netlist against the patched RTL), slack (36 of 36),
   clocks, routing, LVS and the function checks, and failed electrical (the
@@ -113,8 +113,9 @@ a bad case for flat timing's mesh channel guard, which fails as it must.
 
 Open:
 - Release 1.1:
-  - the misses above: the new core flops hang on a leaf whose latency moves
-    a top register that exchanges data with u_bank0, and a far read
+  - the misses above: the new core flops probably hang on a leaf whose
+    latency moves a top register that exchanges data with u_bank0 (not yet
+    traced), and a far read
     (event_line[35]) needs a buffer on its new load;
   - a second ECO route, which takes about 1 h 35 min on this machine;
   - the ECO's complete sign-off run (see runs/llc_data-eco.rst for the part
