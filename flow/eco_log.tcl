@@ -550,6 +550,43 @@ while {[llength $waiting]} {
 }
 puts "eco: [lift_fill_around $added] fill cells lifted around the new cells"
 detailed_placement -max_displacement {40 20}
+read_stage_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Read nets: the new loads can take a register's net past the cells' 320 ps
+# slew limit (event_line[35] at 334 ps in the first run, through its chain
+# successor 75 um away), and repair may not touch the register or its net.
+# Where the estimate passes the limit less the repair's 20% margin, the new
+# loads are moved behind a buffer beside the driver.
+set slew_limit 320.0
+set read_buffers 0
+dict for {port place} $reads {
+    set net [dict get $port_nets $port]
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    set worst 0.0
+    set new_loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set pin [get_pins -quiet [$iterm getName]]
+        if {$pin eq ""} {
+            error "the timer has no pin [$iterm getName]"
+        }
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        if {[dict exists $new_names [[$iterm getInst] getName]]} {
+            lappend new_loads [$iterm getName]
+        }
+    }
+    if {$worst <= 0.8 * $slew_limit || ![llength $new_loads]} continue
+    lassign [centre $driver] x y
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins $new_loads] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name eco_log_read_buffer_$read_buffers -net_name eco_log_read_$read_buffers
+    puts [format "eco: %s (%s) reads %.0f ps, %d new loads buffered" [$net getName] $port $worst [llength $new_loads]]
+    incr read_buffers
+}
+puts "eco: $read_buffers read nets buffered"
 
 # Timing repair of the new logic alone. Every start cell and every net that
 # the ECO did not make is untouchable, so repair resizes new cells and
@@ -565,8 +602,6 @@ foreach net [$block getNets] {
         $net setDoNotTouch 1
     }
 }
-read_stage_constraints
-set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 # Placement estimates read slews low against the routed ones (33 ps at the
 # chain's next register in the first run on the final database), hence the
@@ -644,7 +679,26 @@ foreach name [dict keys $touched] {
     }
 }
 set unrouted_before [unrouted_nets]
+
+# The router rerouted nearly every net with a non-default rule in the first
+# run, the clock tree's upper levels among them, though the ECO had left
+# their wires whole. That moved u_bank0's clock by 2.3 ps against the top's
+# registers. Untouched nets go through the route without their rule and
+# take it back after. On the bank's final database the router then kept
+# every such net's shapes, and wrote its segments as tapered, which has the
+# same widths on every layer that the rules use.
+set rules [dict create]
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [dict exists $touched [$net getName]]} continue
+    dict set rules [$net getName] $rule
+    $net setNonDefaultRule NULL
+}
+puts "eco: [dict size $rules] untouched nets routed without their non-default rule"
 detailed_route -droute_end_iter 20 -output_drc $reports/drc_eco_log.rpt -verbose 1
+dict for {name rule} $rules {
+    [$block findNet $name] setNonDefaultRule $rule
+}
 set markers [drc_markers $reports/drc_eco_log.rpt]
 set unrouted [unrouted_nets]
 save_stage 11_log
