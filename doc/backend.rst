@@ -291,16 +291,26 @@ rebuild's block-delay database with estimated wires (runs/llc_data-eco.rst). ``f
    every net that the ECO did not make marked untouchable, so it can only
    resize new cells and buffer new nets, with wires estimated from
    placement. The margins stand for the routed wires, which the estimate
-   reads low: the first complete run, without them, left the scan input of
-   the chain's next register at 358 ps against 320. An existing net that a
-   new cell reads from far off cannot be buffered this way (a trial that
-   allowed it stopped on RSZ-3006, a load pin that may not be touched), and
-   event_line[35] read 333 ps in that run; this is open. Its buffers are added cells like the
-   netlist's, get fill lifted around them in the same way, and are placed
-   again; ``reports/eco_log_added.txt`` lists all added cells.
+   reads low. Its buffers are added cells like the netlist's, get fill
+   lifted around them in the same way, and are placed again;
+   ``reports/eco_log_added.txt`` lists all added cells.
+#. Before that repair, each existing net that new cells read is estimated.
+   Where its slew passes 256 ps (the 320 ps limit less the repair's margin),
+   the new loads are moved behind a BUFx4f beside the net's driver, since
+   repair may not touch that net. In the first complete run, the new load of
+   ``event_line[35]``, 40 um from its register, took the net to 358 ps at
+   its chain successor.
 #. The rewired nets lose their wires, and only they and the new nets are
    routed, after an incremental global route. The stage fails on a router
-   marker or a net without a wire.
+   marker or a net without a wire. Untouched nets with a non-default rule
+   (the clock tree's upper levels) are routed without their rule, which is
+   restored after. With the rule, the router rerouted 63 of those 72 nets
+   in the first complete run. Without it, it keeps their shapes.
+
+A rerouted net changes its neighbours' coupling. The nets that the new cells
+read are rerouted whole, and in the run of fbbbd2f that took 1.8 fF of
+coupling from u_bank0's clock leaf and added 4.9 fF to ``inj_bit[6]``, which
+is why the flat skew and the ``inj`` budgets moved (runs/llc_data-eco.rst).
 
 The top's finishing stage then fills the rows and writes the GDS, netlist
 and parasitics in ``build/llc_data_eco``, and the view stage writes its views.

@@ -267,3 +267,109 @@ yet). After this run the fill lifting also looks up each fill cell by all
 four corners' bins, where it looked up only its lower-left corner's, which
 could miss a box that overlaps a fill cell across a bin's edge; also not
 routed yet.
+
+ECO stage of fbbbd2f
+--------------------
+
+Two causes were traced on the database of 1443be0 before this run.
+
+All three slew pins lie on one net. ``event_line[35]``'s QN drives its
+chain successor ``out_beat[253]/SI`` 75 um away, and the ECO hung
+``eco_line_8/A2`` on it 40 um the other way. The stage now estimates, after
+placing the new cells, the slew of every net that they read, and moves the
+new loads of a net over 256 ps (the 320 ps limit less the repair's 20%)
+behind a BUFx4f beside its register. Only ``event_line[35]`` qualified (325
+ps estimated, 258 ps after the buffer).
+
+A comparison of the two DEF files of the frozen check showed that the router
+had rerouted 63 of the 72 nets with a non-default rule, every upper level of
+the clock tree among them, though the stage had not touched their wires. On
+a copy of the bank's final database, the same route with those nets' rules
+taken off kept all their shapes; they came back as tapered segments, which
+have the same widths as the rules. The stage now does that for every
+untouched net with a rule (70) and restores the rules after the route.
+
+::
+
+   cells added          221 (210 of the netlist, 1 read buffer, 10 repair)
+   cells removed        99 (the v1.0 log select); fill removed 1,185
+   nets to route        352; router markers 1,580, 212, 193, 10, 0 after
+                        passes 0 to 4; 0 unrouted
+   detailed route       53 min, peak 31.7 GB; the stage took 61 min
+   final, flow report   setup SS +9.5 ps, hold FF +4.3 ps (a new ring_clk
+                        path into clear_value[1]), no slew or load miss
+
+Against the v1.0 final database, none of the 70 nets with a rule changed
+shape (their text differs by the taper mark only). 237 other existing nets
+changed shape, 99 were removed with the old select and 221 are new.
+
+Checks on the ECO database of fbbbd2f
+-------------------------------------
+
+=========================  ==================================================
+Check                      Result
+=========================  ==================================================
+scan flush                 scripts/scan_flush.tcl on the ECO netlist: FLUSH
+                           PASS, 12 chains, 21,003 flops
+check-targets              scripts/check_targets.tcl: meets its targets
+flat timing                ``make flat-timing`` on the ECO netlist and SPEF:
+                           func SS setup +3.1 ps, func FF hold +4.3 ps, shift
+                           SS +233.5 ps, shift FF hold +4.3 ps; port-register
+                           skew 30.2 ps for u_bank0 (28.0, 29.3, 28.6 for
+                           u_bank1 to 3) against 30: FAIL
+frozen, goals              ``signoff run --only frozen,goals``: frozen PASS
+                           (6 of 6); cells_added 221, cells_moved 0,
+                           nets_rerouted 627 against the goal of 600: FAIL
+electrical, parasitics     ``signoff run --only electrical,parasitics``:
+                           PASS (13 of 13) and PASS (3 of 3)
+budgets                    scripts/budgets.py on that flat run, written
+                           outside doc/: see below
+=========================  ==================================================
+
+The two mended misses are closed: no pin passes the slew limit, and every
+loaded net has parasitics, so the escaped register names were the cause of
+the parasitics miss.
+
+The skew is not mended. The clock path of u_bank0 keeps its shapes from the
+pin ``clk`` to the bank, yet the bank's registers arrive 2.3 ps earlier than
+in v1.0 while the top's move by +0.5 ps on average. The SPEF of
+``clknet_leaf_0_clk``, which drives u_bank0's clock delay chain, reads 9.09 fF
+against 10.88 fF in v1.0, with the same resistance. The lost capacitance is
+coupling to ``_01782_`` and ``_01785_`` (2.11 to 0.39 fF and 1.43 to 0.32 fF),
+the QN nets of two ``event_line`` registers. Both are nets that the new cells
+read, so the stage destroys and reroutes their wires, and they no longer run
+beside the leaf. The NDR change was therefore not the cause of this shift.
+Keeping a read net's old wires and adding only the branch to its new load
+would keep the coupling, but the stage's route would then start from a
+partly routed net, which no run has tried.
+
+nets_rerouted counts the 70 nets with a rule, whose text changed, with the
+237 reshaped nets, the 99 removed and the 221 new ones (627). The goal of
+about 600 is missed by the new and removed nets of the change itself.
+
+The budgets of this flat run, written by scripts/budgets.py to a file
+outside doc/, change as follows against v1.0 (SS setup slack in ps; rows
+within 2 ps are left out):
+
+============  =======  =======  =======
+Bus           v1.0     ECO      change
+============  =======  =======  =======
+inj u_bank0   351.7    338.1    -13.6
+inj u_bank1   370.5    357.5    -13.0
+inj u_bank2   350.6    339.8    -10.8
+inj u_bank3   369.0    355.4    -13.6
+status u0     396.5    391.5    -5.0
+status u1     411.7    404.1    -7.6
+status u2     393.8    386.2    -7.6
+status u3     391.1    383.6    -7.5
+cmd u_bank0   266.7    263.2    -3.5
+============  =======  =======  =======
+
+The worst hold of a bus, ``status`` into u_bank0's event registers, fell
+from 15.9 to 14.0 ps. The ``inj`` loss has the same cause as the skew.
+``inj_bit[6]``, whose wires did not change, gained 3.2 fF (31.9 to 35.1 fF),
+of which 4.9 fF is new coupling to ``_01784_``, another rerouted
+``event_line`` QN net. Its driver slowed from 119.2 to 128.2 ps. The
+``status`` and ``cmd`` losses were not traced. The issue's bound of 2 ps a
+bus is missed for these nine rows. doc/budgets_flat.inc and
+doc/bus_table.rst stay those of v1.0.

@@ -68,6 +68,7 @@ llc_data-eco               merge         (b)                                    
 llc_data-eco               trial         (b)      -820.5                                                      new paths only, first netlist, estimated wires
 llc_data-eco               trial         (b)      +131.3              +12.9                                   new paths only, second netlist and repair
 llc_data-eco               ECO, final    (b)      +9.4      0         +6.2       0         0                  212 cells added, route 1 h 33 min
+llc_data-eco               ECO, final    (b)      +9.5      0         +4.3       0         0                  fbbbd2f, 221 cells added, flat skew 30.2 ps
 =========================  ============  =======  ========  ========  =========  ========  =====  ==========  =================================
 
 (a) 81538ef or 033de8d, see the record.

@@ -43,28 +43,25 @@ and `eco/bench.patch` on a copy of the frozen sources, the hand netlist
 `eco/log_cells.v` merged by `flow/eco_log.tcl`, and the configuration
 `signoff/llc_data_eco.toml`. What has run is in runs/llc_data-eco.rst.
 The bench, coverage and mutants of the patched copy pass, and so does the
-reset check on it. The ECO stage (at 1443be0) ran on the v1.0 final
-database: 212 cells added, 99 removed, 343 nets routed with no marker. Its
-final database reads setup +9.4 ps and hold +6.2 ps in the flow's report.
-Scan flush passes on it (12 chains, 21,003 flops). It does not pass yet:
+reset check on it. The ECO stage of fbbbd2f ran on the v1.0 final database:
+221 cells added (one of them a read-net buffer, ten by repair), 99 removed,
+352 nets routed with no marker, in 61 minutes. Its final database reads
+setup +9.5 ps and hold +4.3 ps in the flow's report. On it, scan flush
+(12 chains, 21,003 flops), check-targets, and the sign-off command's frozen,
+electrical and parasitics checks pass. It does not pass yet:
 
-- flat port-register skew is 30.4 ps for u_bank0, against 30;
-- three pins are over the 320 ps slew limit in the flow's report
-  (event_line[35] at 333 ps, and the scan input after the new core flops
-  at 358 ps);
-- the bus `inj` of u_bank1 lost 12.8 ps of SS slack in the flat run;
-- 654 nets were rerouted, against the ECO's own goal of 600 (311 nets beyond
-  the 343 that the stage gave the router).
-- the sign-off command, run on it but stopped at the landing time, passed
-  equiv (the merged netlist against the patched RTL), slack (36 of 36),
-  clocks, routing, LVS and the function checks, and failed electrical (the
-  slew pins above) and parasitics (43 nets with no or partial parasitics,
-  probably because the new registers' names carried bare bus brackets in
-  the database); mutants passed later, and drc, power and ir had not
-  reported.
+- flat port-register skew is 30.2 ps for u_bank0, against 30. The bank's
+  clock path keeps its shapes, but its clock leaf lost 1.8 fF of coupling to
+  two `event_line` nets that the stage reroutes because new cells read them;
+- nets_rerouted is 627, against the ECO's own goal of 600;
+- nine bus budgets lose more than 2 ps (`inj` 10.8 to 13.6 ps, `status` 5.0
+  to 7.6 ps, `cmd` of u_bank0 3.5 ps); for `inj` the cause is new coupling
+  to the same rerouted `event_line` nets;
+- the full sign-off run of this database had not ended when this README was
+  written (see the record for what had reported).
 
-The netlist and stage that followed (a chain-exit buffer, slew margins in
-the ECO's repair, escaped register names) have not been routed. The v1.0 flow, RTL and constraints
+The comment edit of the commit after fbbbd2f changes the stage script, so
+the next `make` reruns the ECO stage. The v1.0 flow, RTL and constraints
 are unchanged, and `make` builds v1.0 as before.
 
 The RTL is frozen at commit 31a5976 (the bank's RTL is unchanged since
@@ -113,20 +110,15 @@ a bad case for flat timing's mesh channel guard, which fails as it must.
 
 Open:
 - Release 1.1:
-  - the misses above: the new core flops probably hang on a leaf whose
-    latency moves a top register that exchanges data with u_bank0 (not yet
-    traced), and a far read
-    (event_line[35]) needs a buffer on its new load;
-  - a second ECO route, which takes about 1 h 35 min on this machine;
-  - the ECO's complete sign-off run (see runs/llc_data-eco.rst for the part
-    that ran) and its views;
-  - check-targets, bus table and budgets from a passing ECO database;
+  - the misses above. A next attempt at the skew and the budgets keeps
+    the wires of the nets that new cells read and routes only the branch
+    to each new load; no run has tried a route from partly routed nets;
+  - the ECO's complete sign-off run and its views;
+  - bus table and budgets in doc/ from a passing ECO database;
   - the tag v1.1.
 
-  The frozen check passes with the 25 new registers and the 99 removed
-  cells listed (`signoff run ... --only frozen,goals`; no cell moved or
-  resized). The v1.0 top's sign-off run on the rebuilt database was
-  stopped for memory this session. Its final database reads the release
+  The v1.0 top's sign-off run on the rebuilt database was stopped for
+  memory in an earlier session. Its final database reads the release
   figures (setup +10.3 ps, hold +6.8 ps).
 - Flat skew has 0.8 ps of margin. Each bank's own port registers spread from
   29 ps before to 27 ps after their mean (write buffer slot 0 early, delta
