@@ -340,8 +340,13 @@ the QN nets of two ``event_line`` registers. Both are nets that the new cells
 read, so the stage destroys and reroutes their wires, and they no longer run
 beside the leaf. The NDR change was therefore not the cause of this shift.
 Keeping a read net's old wires and adding only the branch to its new load
-would keep the coupling, but the stage's route would then start from a
-partly routed net, which no run has tried.
+would keep the coupling. A probe on a copy of the bank's final database
+connected a new buffer to a routed three-pin net without destroying its
+wires, and ran the stage's incremental global route and detailed route.
+The net's wires were already gone when the DEF was written before the
+detailed route, which then routed the net whole (45 segments, no marker).
+Which step dropped them (the new connection or the incremental global
+route) was not found, so that way is not open as it stands.
 
 nets_rerouted counts the 70 nets with a rule, whose text changed, with the
 237 reshaped nets, the 99 removed and the 221 new ones (627). The goal of
@@ -373,3 +378,21 @@ of which 4.9 fF is new coupling to ``_01784_``, another rerouted
 ``status`` and ``cmd`` losses were not traced. The issue's bound of 2 ps a
 bus is missed for these nine rows. doc/budgets_flat.inc and
 doc/bus_table.rst stay those of v1.0.
+
+Sign-off run on the ECO database of fbbbd2f
+-------------------------------------------
+
+``signoff run signoff/llc_data_eco.toml -j 12`` was started at 15:40 on
+that database and stopped at 16:30 by the landing time. The checks that had
+reported:
+
+::
+
+   PASS  lock, size, structure, design, crossings, placement, grid, lvs,
+         rtl, coverage, gatesim, power
+   PASS  equiv        6 of 6 items passed, 235 s
+   PASS  frozen       6 of 6 items passed, 348 s
+   PASS  bench        16 of 16 items passed, 1036 s
+   PASS  slack        36 of 36 items passed, 2165 s
+   not reported: drc, ir, clocks, mutants, goals (fails on nets_rerouted in
+   the --only run above), levels, record and the rest

@@ -57,8 +57,10 @@ electrical and parasitics checks pass. It does not pass yet:
 - nine bus budgets lose more than 2 ps (`inj` 10.8 to 13.6 ps, `status` 5.0
   to 7.6 ps, `cmd` of u_bank0 3.5 ps); for `inj` the cause is new coupling
   to the same rerouted `event_line` nets;
-- the full sign-off run of this database had not ended when this README was
-  written (see the record for what had reported).
+- the full sign-off run of this database was stopped at the landing time.
+  By then equiv (6 of 6), slack (36 of 36), frozen, bench, LVS, power and
+  seven more had passed, and drc, ir and clocks had not reported
+  (runs/llc_data-eco.rst).
 
 The comment edit of the commit after fbbbd2f changes the stage script, so
 the next `make` reruns the ECO stage. The v1.0 flow, RTL and constraints
@@ -110,9 +112,9 @@ a bad case for flat timing's mesh channel guard, which fails as it must.
 
 Open:
 - Release 1.1:
-  - the misses above. A next attempt at the skew and the budgets keeps
-    the wires of the nets that new cells read and routes only the branch
-    to each new load; no run has tried a route from partly routed nets;
+  - the misses above. Keeping the wires of the nets that new cells read
+    would keep their coupling, but a probe on the bank's database found
+    such a net's wires gone before the detailed route;
   - the ECO's complete sign-off run and its views;
   - bus table and budgets in doc/ from a passing ECO database;
   - the tag v1.1.
