@@ -389,7 +389,8 @@ reported:
 ::
 
    PASS  lock, size, structure, design, crossings, placement, grid, lvs,
-         rtl, coverage, gatesim, power
+         rtl, coverage, macros, electrical, parasitics, corners, gatesim,
+         power
    PASS  equiv        6 of 6 items passed, 235 s
    PASS  frozen       6 of 6 items passed, 348 s
    PASS  bench        16 of 16 items passed, 1036 s

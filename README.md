@@ -58,8 +58,8 @@ electrical and parasitics checks pass. It does not pass yet:
   to 7.6 ps, `cmd` of u_bank0 3.5 ps); for `inj` the cause is new coupling
   to the same rerouted `event_line` nets;
 - the full sign-off run of this database was stopped at the landing time.
-  By then equiv (6 of 6), slack (36 of 36), frozen, bench, LVS, power and
-  seven more had passed, and drc, ir and clocks had not reported
+  By then equiv (6 of 6), slack (36 of 36), frozen, electrical,
+  parasitics, bench, LVS, power and twelve more had passed, and drc, ir and clocks had not reported
   (runs/llc_data-eco.rst).
 
 The comment edit of the commit after fbbbd2f changes the stage script, so
