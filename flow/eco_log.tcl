@@ -557,9 +557,10 @@ estimate_parasitics -placement
 # Read nets: the new loads can take a register's net past the cells' 320 ps
 # slew limit (event_line[35] at 334 ps in the first run, through its chain
 # successor 75 um away), and repair may not touch the register or its net.
-# Where the estimate passes the limit less the repair's 20% margin, the new
+# Where the estimate passes the limit less the repair's margin, the new
 # loads are moved behind a buffer beside the driver.
 set slew_limit 320.0
+set slew_margin 20
 set read_buffers 0
 dict for {port place} $reads {
     set net [dict get $port_nets $port]
@@ -578,7 +579,7 @@ dict for {port place} $reads {
             lappend new_loads [$iterm getName]
         }
     }
-    if {$worst <= 0.8 * $slew_limit || ![llength $new_loads]} continue
+    if {$worst <= (1 - $slew_margin / 100.0) * $slew_limit || ![llength $new_loads]} continue
     lassign [centre $driver] x y
     insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins $new_loads] \
         -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
@@ -606,7 +607,7 @@ estimate_parasitics -placement
 # Placement estimates read slews low against the routed ones (33 ps at the
 # chain's next register in the first run on the final database), hence the
 # margins.
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 10
 foreach inst [$block getInsts] {

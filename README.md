@@ -57,6 +57,7 @@ electrical and parasitics checks pass. It does not pass yet:
 - nine bus budgets lose more than 2 ps (`inj` 10.8 to 13.6 ps, `status` 5.0
   to 7.6 ps, `cmd` of u_bank0 3.5 ps); for `inj` the cause is new coupling
   to the same rerouted `event_line` nets;
+- the first three misses stand in signoff/pending with these figures;
 - the full sign-off run of this database was stopped at the landing time.
   By then equiv (6 of 6), slack (36 of 36), frozen, electrical,
   parasitics, bench, LVS, power and twelve more had passed, and drc, ir and clocks had not reported
