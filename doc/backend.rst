@@ -273,12 +273,16 @@ rebuild's block-delay database with estimated wires (runs/llc_data-eco.rst). ``f
    registers' D pins, and removes them (the list stands in
    ``reports/eco_log_removed.txt``).
 #. It takes each reset and the ring's valid input from the buffered copy
-   nearest the new cells, and hangs the new flops of each clock on the leaf
-   of the nearest register that is reached from its port through buffers
-   alone and whose leaf clocks no register that a data, ring or scan port
-   reaches. The new flops extend that register's chain, ahead of its
-   successor, so chain 9 grows by 5 flops and chain 11 by 20, and
-   ``reports/scan_chains.txt`` gives the new lengths.
+   nearest the new cells. The anchor of each clock is the nearest register
+   that is reached from its port through buffers alone and whose leaf
+   clocks no register that a data, ring or scan port reaches. The new flops
+   extend the anchor's chain, ahead of its successor, so chain 9 grows by 5
+   flops and chain 11 by 20, and ``reports/scan_chains.txt`` gives the new
+   lengths. The flops hang on the leaves of the same port that clock no
+   such register, nearest the target by their driver first, at most five
+   on each. In the run of fbbbd2f all 20 ring flops hung on the anchor's
+   leaf of 8 sinks, whose driver lies 16 um away, and its slew at TT
+   reached 83 ps against the 60 ps limit (sign-off check clocks).
 #. Every existing cell is locked, and each new cell starts at the mean of
    the existing pins that it connects to. The final database is filled, so
    the fill within 9 um of the log registers and of the ring registers, and
@@ -305,12 +309,21 @@ rebuild's block-delay database with estimated wires (runs/llc_data-eco.rst). ``f
    marker or a net without a wire. Untouched nets with a non-default rule
    (the clock tree's upper levels) are routed without their rule, which is
    restored after. With the rule, the router rerouted 63 of those 72 nets
-   in the first complete run. Without it, it keeps their shapes.
+   in the first complete run. Without it, it keeps their shapes but writes
+   every segment as tapered, so that 70 nets counted as rerouted in the run
+   of fbbbd2f by their text alone. Each such net's wire is therefore copied
+   aside before the route (as a wire of no net, which the router does not
+   see), and where the routed net has the same shapes, the copy replaces
+   it, byte for byte.
 
 A rerouted net changes its neighbours' coupling. The nets that the new cells
 read are rerouted whole, and in the run of fbbbd2f that took 1.8 fF of
 coupling from u_bank0's clock leaf and added 4.9 fF to ``inj_bit[6]``, which
 is why the flat skew and the ``inj`` budgets moved (runs/llc_data-eco.rst).
+Keeping such a net's wires and routing only its new branch does not work
+with this router: a net that has wires is taken as routed, and in a probe on
+a copy of the bank's final database the new pin of a net whose wires were
+kept was left open after the route (same record).
 
 The top's finishing stage then fills the rows and writes the GDS, netlist
 and parasitics in ``build/llc_data_eco``, and the view stage writes its views.

@@ -252,6 +252,63 @@ foreach {group anchor successor} [list core $core_anchor $core_successor ring $r
     dict set port_nets ${group}_scan_in [$successor getNet]
 }
 
+# Clock leaves of the new registers: the leaves of the clock port that
+# clock no port register, nearest the target first (by their driver, since
+# the new registers lie at the target and the leaf's wire reaches them from
+# there), each taking at most $leaf_share new registers. In the run of
+# fbbbd2f all 20 new ring registers hung on the anchor's leaf, of 8 sinks
+# and with its driver 16 um away, and its slew reached 83 ps at TT against
+# the 60 ps limit, while the core leaf took 5 and stayed within it.
+set leaf_share 5
+proc clock_leaves {target domain} {
+    global block port_registers
+    lassign $target tx ty
+    set distances [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        set clock [[$inst findITerm CLK] getNet]
+        set name [$clock getName]
+        if {[dict exists $distances $name] || [ungated_port $clock] ne $domain} continue
+        set driver [driver_of $clock]
+        if {$driver eq ""} continue
+        lassign [centre $driver] x y
+        dict set distances $name [expr {abs($x - $tx) + abs($y - $ty)}]
+    }
+    set leaves {}
+    foreach {name distance} [lsort -integer -stride 2 -index 1 $distances] {
+        set clock [$block findNet $name]
+        set port_sink 0
+        foreach iterm [$clock getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && [dict exists $port_registers [string map {\\ {}} [[$iterm getInst] getName]]]} {
+                set port_sink 1
+                break
+            }
+        }
+        if {!$port_sink} {
+            lappend leaves $clock
+        }
+    }
+    return $leaves
+}
+set leaf_room [dict create]
+foreach {group target domain} [list core $core_target clk ring $ring_target ring_clk] {
+    dict set leaf_room $group [lmap leaf [clock_leaves $target $domain] { list $leaf $leaf_share }]
+}
+proc clock_leaf {group} {
+    global leaf_room touched
+    set leaves [dict get $leaf_room $group]
+    for {set index 0} {$index < [llength $leaves]} {incr index} {
+        lassign [lindex $leaves $index] leaf room
+        if {$room > 0} {
+            dict set leaf_room $group [lreplace $leaves $index $index [list $leaf [expr {$room - 1}]]]
+            dict set touched [$leaf getName] $leaf
+            puts "eco: a new $group register on [$leaf getName]"
+            return $leaf
+        }
+    }
+    error "no $group clock leaf has room for another register"
+}
+
 # nets whose pins change, for the reroute
 set touched [dict create]
 dict for {port net} $port_nets {
@@ -453,7 +510,11 @@ foreach cell $cells {
         error "cannot create $name"
     }
     foreach {pin net_name} $pins {
-        [$inst findITerm $pin] connect [net_for $net_name]
+        if {$pin eq "CLK"} {
+            [$inst findITerm $pin] connect [clock_leaf [string map {_clock {}} $net_name]]
+        } else {
+            [$inst findITerm $pin] connect [net_for $net_name]
+        }
     }
     lappend added $inst
 }
@@ -669,8 +730,51 @@ close $handle
 global_connect
 check_placement -verbose -report_file_name $reports/check_placement_eco_log.txt
 
+# A wire is copied aside as a wire of no net, which the router does not
+# see, and attached back to its net byte for byte. Destroying a copy that
+# is not needed warns ODB-0062, since it has no net.
+proc save_wire {net} {
+    global block
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    return $copy
+}
+proc restore_wire {net copy} {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    $copy attach $net
+}
+# a wire's shapes, sorted, without its rule and taper marks
+proc shapes_of {wire} {
+    set shapes {}
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set name [$via getName]
+            } else {
+                set name [[$shape getTechLayer] getName]
+            }
+            lappend shapes [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return [lsort $shapes]
+}
+
 # Only the new and rewired nets are routed: every other net keeps its
-# wires, the rewired ones lose theirs.
+# wires, the rewired ones lose theirs. Those that only gain loads lose
+# them too: the router leaves a net with wires as it is and does not
+# connect a new pin to it (a probe on a copy of the bank's final database,
+# runs/llc_data-eco.rst).
 global_route -end_incremental
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -695,10 +799,33 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
 }
 puts "eco: [dict size $rules] untouched nets routed without their non-default rule"
-detailed_route -droute_end_iter 20 -output_drc $reports/drc_eco_log.rpt -verbose 1
+set rule_copies [dict create]
+set rule_shapes [dict create]
 dict for {name rule} $rules {
-    [$block findNet $name] setNonDefaultRule $rule
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} continue
+    dict set rule_copies $name [save_wire $net]
+    dict set rule_shapes $name [shapes_of [$net getWire]]
 }
+detailed_route -droute_end_iter 20 -output_drc $reports/drc_eco_log.rpt -verbose 1
+# The rules come back, and so does each net's own v1.0 wire wherever the
+# router kept its shapes: the router writes them again as tapered segments,
+# and the net would count as rerouted by its text alone (70 nets in the
+# second run).
+set rule_wires_back 0
+dict for {name rule} $rules {
+    set net [$block findNet $name]
+    $net setNonDefaultRule $rule
+    if {![dict exists $rule_copies $name]} continue
+    set copy [dict get $rule_copies $name]
+    if {[$net getWire] ne "NULL" && [shapes_of [$net getWire]] eq [dict get $rule_shapes $name]} {
+        restore_wire $net $copy
+        incr rule_wires_back
+    } else {
+        odb::dbWire_destroy $copy
+    }
+}
+puts "eco: $rule_wires_back of [dict size $rule_copies] nets with a rule kept their shapes and take back their v1.0 wires"
 set markers [drc_markers $reports/drc_eco_log.rpt]
 set unrouted [unrouted_nets]
 save_stage 11_log
@@ -738,6 +865,7 @@ puts $summary "of them by repair    $repair_cells"
 puts $summary "cells removed        [dict size $cone]"
 puts $summary "fill removed         [llength $fill_removed]"
 puts $summary "nets to route        $unrouted_before"
+puts $summary "rule wires restored  $rule_wires_back of [dict size $rule_copies]"
 puts $summary "router markers       $markers"
 puts $summary "unrouted nets        $unrouted"
 puts $summary "core chain after     [string map {\\ {}} [$core_anchor getName]]"
