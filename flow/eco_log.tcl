@@ -654,12 +654,21 @@ puts "eco: $read_buffers read nets buffered"
 # the ECO did not make is untouchable, so repair resizes new cells and
 # buffers new nets; its buffers are new cells like the netlist's. Wires are
 # estimated from placement, the routed ones too.
+# The v1.0 marks are kept and put back after: the mesh lane's own cells
+# are untouchable in v1.0, and the stage of 306c534 cleared every mark.
+set untouchable [dict create]
 foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        dict set untouchable inst:[$inst getName] 1
+    }
     if {[dict exists $statuses [$inst getName]]} {
         $inst setDoNotTouch 1
     }
 }
 foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        dict set untouchable net:[$net getName] 1
+    }
     if {![string match eco_log_* [$net getName]]} {
         $net setDoNotTouch 1
     }
@@ -672,10 +681,10 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 10
 foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
+    $inst setDoNotTouch [dict exists $untouchable inst:[$inst getName]]
 }
 foreach net [$block getNets] {
-    $net setDoNotTouch 0
+    $net setDoNotTouch [dict exists $untouchable net:[$net getName]]
 }
 set added {}
 set repaired {}

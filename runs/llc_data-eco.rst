@@ -397,3 +397,141 @@ reported:
    PASS  slack        36 of 36 items passed, 2165 s
    not reported: drc, ir, clocks, mutants, goals (fails on nets_rerouted in
    the --only run above), levels, record and the rest
+
+The full run was started again on the same database with ``-j 8`` and ran
+to its end (2 h 0 min):
+
+::
+
+   PASS  lock, size, structure, equiv, design, frozen, crossings, grid, lvs,
+         placement, power, electrical, parasitics, slack, corners,
+         coverage, macros, rtl, exceptions, constrained, sdc, ir, bench,
+         gatesim, routing, mutants, levels
+   PASS  drc          3 of 3 items passed, 7151 s (348 of 1740 windows)
+   FAIL  clocks       14 of 16 items passed, 2927 s
+         fail slew/func/TT: 83.171 ps (at most 60),
+         u_regs.clear_value[2]$_DFFE_PP_/CLK; 19 of 7079 pins over
+         fail slew/shift/TT: the same
+   OPEN  goals        nets_rerouted 627 (at most 600), listed in
+         signoff/pending
+   ERROR record       runs/signoff.csv has no row for llc_data_eco
+   SIGNOFF FAIL llc_data_eco: 28 passed; failed: clocks, record;
+   open: goals
+
+The clock slew miss is the ECO's: the 20 new ring registers all hang on
+``clknet_4_1__leaf_ring_clk``, the anchor's leaf, which had 8 sinks in v1.0
+and has 28 after the stage; the core leaf ``clknet_leaf_99_clk_regs`` went
+from 12 to 17 sinks and is within the limit. The ``record`` error needs a
+run with ``--record`` on the database that is committed as signed off.
+
+Probe: keeping the wires of nets that only gain loads
+-----------------------------------------------------
+
+The third attempt at the flat skew and the ``inj`` budgets was to keep the
+wires of every net that the ECO only adds loads to, so that only their new
+branches are routed. A probe on a copy of the bank's final database
+(scratch script, not committed) gave one routed net a new buffer load 20 um
+away, and another net a new load while losing one:
+
+- ``global_route -end_incremental`` drops the wires of both nets. A copy
+  taken before it and put back after is byte for byte the v1.0 wire.
+- ``detailed_route`` (two iterations) then leaves both nets exactly as
+  they were and does not connect the new pins: a net with wires counts as
+  routed to the router, and it is not given to the route again.
+
+So the approach gives open nets with this router, and it was dropped. A
+trial of the stage up to the route on the v1.0 database also showed that
+the ``event_line`` QN nets whose coupling moved the skew and ``inj``
+(``_01782_``, ``_01784_``, ``_01785_``) lose loads as well (the removed
+log select read them), so their old wires would dangle where they were
+kept. The flat skew and the ``inj`` budgets stay open with the figures of
+the run that follows.
+
+ECO stage of 306c534
+--------------------
+
+Two changes to the stage, each from a cause found above:
+
+- New registers hang on the leaves of their clock port that clock no port
+  register, nearest the target by their driver first, at most five on a
+  leaf. A trial up to the route on the v1.0 database put the 5 core
+  registers on ``clknet_leaf_99_clk_regs`` as before and the 20 ring
+  registers on ``clknet_4_14``, ``clknet_4_1``, ``clknet_4_11`` and
+  ``clknet_4_12`` of ``ring_clk``. Estimated from placement, their clock
+  slews were 25.3 to 37.5 ps (the highest on ``clknet_4_1``).
+- Untouched nets with a rule take back their own v1.0 wires after the
+  route wherever the router kept their shapes. They were copied before the
+  route as wires of no net, which the router does not see.
+
+``make llc_data_eco-route llc_data_eco-final``, run alone from 19:29 to
+20:37 (``build/llc_data_eco/reports/eco_log.txt``):
+
+::
+
+   cells added          221 (210 of the netlist, 1 read buffer, 10 by repair)
+   cells removed        99
+   fill removed         1185
+   nets to route        355
+   rule wires restored  70 of 70
+   router markers       0, unrouted nets 0
+   flow report          setup +9.5 ps at SS, hold +6.6 ps at FF
+
+The 20 ring registers hang on ``clknet_4_14``, ``clknet_4_1``,
+``clknet_4_11`` and ``clknet_4_12__leaf_ring_clk``, five on each, and the
+5 core registers on ``clknet_leaf_99_clk_regs``.
+
+Checks on the ECO database of 306c534
+-------------------------------------
+
+=========================  ==================================================
+Check                      Result
+=========================  ==================================================
+clocks, frozen, goals      ``signoff run --only frozen,goals,clocks``: clocks
+                           16 of 16 (clock slew 53.4 ps, at most 60), frozen
+                           6 of 6; nets_rerouted 562, cells_added 221,
+                           cells_moved 0, all three within the goals (the
+                           run has no bench or size figures, so goals reports
+                           the other three as not measured)
+scan flush                 ``scripts/scan_flush.tcl``: FLUSH PASS, 12 chains,
+                           21,003 flops
+check-targets              ``scripts/check_targets.tcl``: meets its targets
+flat timing                ``make flat-timing`` on the ECO's netlist and
+                           parasitics: func SS setup +4.4 ps, FF hold
+                           +5.4 ps, shift SS +236.6 ps; port-register skew
+                           30.2 ps for u_bank0 against 30: FAIL
+budgets                    ``scripts/budgets.py`` on that run, written
+                           outside doc/
+=========================  ==================================================
+
+The skew is that of the run of fbbbd2f, with the same cause: the read nets
+are still routed whole. Budgets against v1.0 (rows that lose more than 2 ps
+of SS or FF slack):
+
+============  ======  ======  ======  ======  ======  ======
+Bus           SS 1.0  SS ECO  change  FF 1.0  FF ECO  change
+============  ======  ======  ======  ======  ======  ======
+cmd u_bank0   266.7   263.1   -3.6    60.0    62.4    +2.4
+cmd u_bank2   266.8   265.9   -0.9    68.7    66.5    -2.2
+inj u_bank0   351.7   338.3   -13.4   76.5    74.2    -2.3
+inj u_bank1   370.5   357.7   -12.8   71.4    71.8    +0.4
+inj u_bank2   350.6   340.0   -10.6   90.8    88.5    -2.3
+inj u_bank3   369.0   355.7   -13.3   73.9    74.2    +0.3
+dl u_bank3    92.9    90.8    -2.1    94.2    94.0    -0.2
+status u_b0   396.5   391.9   -4.6    15.9    14.0    -1.9
+status u_b1   411.7   404.5   -7.2    36.8    36.6    -0.2
+status u_b2   393.8   386.6   -7.2    29.8    29.6    -0.2
+status u_b3   391.1   384.0   -7.1    35.3    35.2    -0.1
+============  ======  ======  ======  ======  ======  ======
+
+The bus table generated from this database (``make bus-table`` with the
+ECO's database, not committed) gives the ``status`` buses 1.18 to 1.66 mm of
+wire against 1.01 to 1.22 mm in v1.0, so status nets were routed again;
+which of the stage's edits touch them was not traced. The same table counts
+none of the mesh lane's cells as its own repeaters (768 a channel in
+v1.0), because it tells them by their do-not-touch mark, and the stage
+cleared that mark on every cell and net after its repair. A trial of the
+stage up to its route on the v1.0 database found 2,304 cells and 2,304
+nets so marked in v1.0. The stage script after 306c534 keeps the marks and
+puts them back; that trial gave back all 4,608, but the stage itself has
+not been run with it, and the database of 306c534 lacks the marks. The
+bus table and budgets in doc/ stay those of v1.0.

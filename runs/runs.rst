@@ -69,6 +69,7 @@ llc_data-eco               trial         (b)      -820.5                        
 llc_data-eco               trial         (b)      +131.3              +12.9                                   new paths only, second netlist and repair
 llc_data-eco               ECO, final    (b)      +9.4      0         +6.2       0         0                  212 cells added, route 1 h 33 min
 llc_data-eco               ECO, final    (b)      +9.5      0         +4.3       0         0                  fbbbd2f, 221 cells added, flat skew 30.2 ps
+llc_data-eco               ECO, final    (b)      +9.5      0         +6.6       0         0                  306c534, clock slew 53.4 ps, 562 rerouted
 =========================  ============  =======  ========  ========  =========  ========  =====  ==========  =================================
 
 (a) 81538ef or 033de8d, see the record.
