@@ -294,7 +294,9 @@ rebuild's block-delay database with estimated wires (runs/llc_data-eco.rst). ``f
    with a 30 ps margin and hold with 10 ps) runs with every start cell and
    every net that the ECO did not make marked untouchable, so it can only
    resize new cells and buffer new nets, with wires estimated from
-   placement. The margins stand for the routed wires, which the estimate
+   placement. The marks that v1.0 set (the mesh lane's own cells and nets)
+   are put back after it, and every other mark is cleared; the stage of
+   306c534 cleared them all. The margins stand for the routed wires, which the estimate
    reads low. Its buffers are added cells like the netlist's, get fill
    lifted around them in the same way, and are placed again;
    ``reports/eco_log_added.txt`` lists all added cells.

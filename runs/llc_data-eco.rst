@@ -535,3 +535,29 @@ nets so marked in v1.0. The stage script after 306c534 keeps the marks and
 puts them back; that trial gave back all 4,608, but the stage itself has
 not been run with it, and the database of 306c534 lacks the marks. The
 bus table and budgets in doc/ stay those of v1.0.
+
+Sign-off run on the ECO database of 306c534
+-------------------------------------------
+
+``signoff run signoff/llc_data_eco.toml -j 10 --record``, from 20:38 to
+22:17, on that database (the figures it wrote are in runs/signoff.csv):
+
+::
+
+   PASS  lock, size, structure, design, crossings, frozen, equiv, grid,
+         lvs, coverage, placement, rtl, power, bench, macros, parasitics,
+         electrical, slack, corners, gatesim, constrained, clocks,
+         exceptions, sdc, ir, routing, mutants, levels
+   PASS  drc          3 of 3 items passed, 5372 s (348 of 1740 windows)
+   FAIL  goals        6 of 7 items passed
+         fail pending/nets_rerouted: nothing fails under the pending row
+         llc_data_eco:goals:nets_rerouted: remove the row
+   N/A   record       17 figures were written to runs/signoff.csv
+   figures: setup_slack_ns=0.009474 hold_slack_ns=0.006612
+            power_mw=377.98 wire_length_um=7.7772e+05
+   SIGNOFF FAIL llc_data_eco: 29 passed; failed: goals
+
+The run read signoff/pending at its start, before the row for
+nets_rerouted was removed (4e8d809), and every measured item passed. No
+run has given SIGNOFF PASS for the ECO yet, and the next one needs the
+stage rerun with the do-not-touch marks put back.

@@ -32,3 +32,20 @@ llc_data,setup_slack_ns,0.012229
 llc_data,synth_cells,24683
 llc_data,timed_endpoints,32852
 llc_data,wire_length_um,772035
+llc_data_eco,bench_cycles_per_line_in,2
+llc_data_eco,bench_cycles_per_line_out,2
+llc_data_eco,bench_steady_from_ns,274.368
+llc_data_eco,bench_steady_to_ns,3472.99
+llc_data_eco,cell_area_um2,5296.55
+llc_data_eco,core_area_um2,168069
+llc_data_eco,die_area_um2,168513
+llc_data_eco,excepted_endpoints,548
+llc_data_eco,exceptions,18
+llc_data_eco,hold_slack_ns,0.006612
+llc_data_eco,max_delays_ns,0.889
+llc_data_eco,period_ns,0.889
+llc_data_eco,power_mw,377.975
+llc_data_eco,setup_slack_ns,0.009474
+llc_data_eco,synth_cells,24754
+llc_data_eco,timed_endpoints,32952
+llc_data_eco,wire_length_um,777719

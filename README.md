@@ -43,29 +43,42 @@ and `eco/bench.patch` on a copy of the frozen sources, the hand netlist
 `eco/log_cells.v` merged by `flow/eco_log.tcl`, and the configuration
 `signoff/llc_data_eco.toml`. What has run is in runs/llc_data-eco.rst.
 The bench, coverage and mutants of the patched copy pass, and so does the
-reset check on it. The ECO stage of fbbbd2f ran on the v1.0 final database:
+reset check on it. The ECO stage of 306c534 ran on the v1.0 final database:
 221 cells added (one of them a read-net buffer, ten by repair), 99 removed,
-352 nets routed with no marker, in 61 minutes. Its final database reads
-setup +9.5 ps and hold +4.3 ps in the flow's report. On it, scan flush
-(12 chains, 21,003 flops), check-targets, and the sign-off command's frozen,
-electrical and parasitics checks pass. It does not pass yet:
+355 nets routed with no marker, in 68 minutes. Its new registers are spread
+over five clock leaves, at most five on each, and the untouched nets with a
+non-default rule keep their v1.0 wires. Its final database reads setup
++9.5 ps and hold +6.6 ps in the flow's report. On it, scan flush (12
+chains, 21,003 flops) and check-targets pass, and the sign-off command's
+clocks (clock slew 53.4 ps against 60; it was 83.2 ps in the run of
+fbbbd2f), frozen and the ECO's goals (221 cells added, none moved, 562 nets
+rerouted against 600) pass. The full `signoff run
+signoff/llc_data_eco.toml -j 10 --record` on it passed 29 checks, drc,
+LVS, equiv, slack, clocks and mutants among them, and ended SIGNOFF FAIL on
+one item alone: the pending row for nets_rerouted, which the run read at
+its start and which no longer fails. The row is gone since 4e8d809, but no
+run has yet given SIGNOFF PASS. It does not pass yet:
 
 - flat port-register skew is 30.2 ps for u_bank0, against 30. The bank's
   clock path keeps its shapes, but its clock leaf lost 1.8 fF of coupling to
-  two `event_line` nets that the stage reroutes because new cells read them;
-- nets_rerouted is 627, against the ECO's own goal of 600;
-- nine bus budgets lose more than 2 ps (`inj` 10.8 to 13.6 ps, `status` 5.0
-  to 7.6 ps, `cmd` of u_bank0 3.5 ps); for `inj` the cause is new coupling
-  to the same rerouted `event_line` nets;
-- the first three misses stand in signoff/pending with these figures;
-- the full sign-off run of this database was stopped at the landing time.
-  By then equiv (6 of 6), slack (36 of 36), frozen, electrical,
-  parasitics, bench, LVS, power and twelve more had passed, and drc, ir and clocks had not reported
-  (runs/llc_data-eco.rst).
+  two `event_line` nets that the stage routes again whole because new cells
+  read them. Keeping those nets' wires and routing only their new branches
+  was tried in a probe: the router takes a net with wires as routed and
+  leaves the new pin open;
+- ten buses lose more than 2 ps of SS slack (`inj` 10.6 to 13.4 ps,
+  `status` 4.6 to 7.2 ps, `cmd` of u_bank0 3.6 ps, `dl` of u_bank3
+  2.1 ps), and three more than 2 ps of FF slack; for `inj` the cause is new
+  coupling to the same rerouted `event_line` nets, and the `status` buses'
+  nets were routed again for a cause not traced;
+- both stand in signoff/pending with these figures;
+- the stage of 306c534 cleared v1.0's do-not-touch marks on 2,304 cells
+  (the mesh lane's own) and 2,304 nets. The stage script at HEAD puts them
+  back (seen in a trial up to the route), but it has not been run, so the
+  figures above come from a database without the marks, and the next
+  `make` reruns the stage.
 
-The comment edit of the commit after fbbbd2f changes the stage script, so
-the next `make` reruns the ECO stage. The v1.0 flow, RTL and constraints
-are unchanged, and `make` builds v1.0 as before.
+The bus table and budgets in doc/ are those of v1.0. The v1.0 flow, RTL
+and constraints are unchanged, and `make` builds v1.0 as before.
 
 The RTL is frozen at commit 31a5976 (the bank's RTL is unchanged since
 36935e5). The die is 596.106 x 282.69 um and the bank outline 236.52 x
@@ -113,10 +126,10 @@ a bad case for flat timing's mesh channel guard, which fails as it must.
 
 Open:
 - Release 1.1:
-  - the misses above. Keeping the wires of the nets that new cells read
-    would keep their coupling, but a probe on the bank's database found
-    such a net's wires gone before the detailed route;
-  - the ECO's complete sign-off run and its views;
+  - the misses above, after three attempts (the read buffer, the wires of
+    the ruled nets, and the probe of kept wires);
+  - the ECO stage with the do-not-touch marks put back, its sign-off run
+    and its views;
   - bus table and budgets in doc/ from a passing ECO database;
   - the tag v1.1.
 
