@@ -161,8 +161,18 @@ set port_registers [dict create]
 foreach cell [concat [get_fanout -from $inputs -endpoints_only -flat -only_cells] [get_fanin -to $outputs -startpoints_only -flat -only_cells]] {
     dict set port_registers [string map {\\ {}} [get_full_name $cell]] 1
 }
+# whether a clock net reaches a register of a port
+proc clocks_port_register {clock} {
+    global port_registers
+    foreach iterm [$clock getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [dict exists $port_registers [string map {\\ {}} [[$iterm getInst] getName]]]} {
+            return 1
+        }
+    }
+    return 0
+}
 proc anchor_register {target domain} {
-    global block port_registers
+    global block
     lassign $target tx ty
     set candidates {}
     foreach inst [$block getInsts] {
@@ -174,17 +184,9 @@ proc anchor_register {target domain} {
     }
     foreach item [lsort -integer -index 0 $candidates] {
         set inst [lindex $item 1]
-        set clock [[$inst findITerm CLK] getNet]
-        set port_sink 0
-        foreach iterm [$clock getITerms] {
-            if {[$iterm getIoType] eq "INPUT" && [dict exists $port_registers [string map {\\ {}} [[$iterm getInst] getName]]]} {
-                set port_sink 1
-                break
-            }
-        }
         # the chain must go on past it to another register
         set successor [scan_successor $inst]
-        if {!$port_sink && $successor ne ""} {
+        if {![clocks_port_register [[$inst findITerm CLK] getNet]] && $successor ne ""} {
             return [list $inst $successor]
         }
     }
@@ -237,7 +239,8 @@ set core_chain [chain_end $core_anchor]
 set ring_chain [chain_end $ring_anchor]
 puts "eco: core chain $core_chain after [$core_anchor getName], ring chain $ring_chain after [$ring_anchor getName]"
 
-# nets of the read ports, with clock, scan enable and chain from the anchors
+# nets of the read ports, with scan enable and chain from the anchors; the
+# clock leaves come from clock_leaf below, which marks each one it uses
 set port_nets [dict create]
 dict for {port place} $reads {
     dict set port_nets $port [[pin_of {*}$place] getNet]
@@ -247,7 +250,6 @@ foreach {port target} {core_rst core_target ring_rst ring_target ring_in_valid r
     dict set port_nets $port [nearest_copy [dict get $port_nets $port] [set $target]]
 }
 foreach {group anchor successor} [list core $core_anchor $core_successor ring $ring_anchor $ring_successor] {
-    dict set port_nets ${group}_clock [[$anchor findITerm CLK] getNet]
     dict set port_nets ${group}_scan_enable [[$anchor findITerm SE] getNet]
     dict set port_nets ${group}_scan_in [$successor getNet]
 }
@@ -261,7 +263,7 @@ foreach {group anchor successor} [list core $core_anchor $core_successor ring $r
 # the 60 ps limit, while the core leaf took 5 and stayed within it.
 set leaf_share 5
 proc clock_leaves {target domain} {
-    global block port_registers
+    global block
     lassign $target tx ty
     set distances [dict create]
     foreach inst [$block getInsts] {
@@ -277,14 +279,7 @@ proc clock_leaves {target domain} {
     set leaves {}
     foreach {name distance} [lsort -integer -stride 2 -index 1 $distances] {
         set clock [$block findNet $name]
-        set port_sink 0
-        foreach iterm [$clock getITerms] {
-            if {[$iterm getIoType] eq "INPUT" && [dict exists $port_registers [string map {\\ {}} [[$iterm getInst] getName]]]} {
-                set port_sink 1
-                break
-            }
-        }
-        if {!$port_sink} {
+        if {![clocks_port_register $clock]} {
             lappend leaves $clock
         }
     }

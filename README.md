@@ -73,7 +73,9 @@ run has yet given SIGNOFF PASS. It does not pass yet:
 - both stand in signoff/pending with these figures;
 - the stage of 306c534 cleared v1.0's do-not-touch marks on 2,304 cells
   (the mesh lane's own) and 2,304 nets. The stage script at HEAD puts them
-  back (seen in a trial up to the route), but it has not been run, so the
+  back (seen in a trial up to the route), and it routes again only the clock
+  leaves that take new registers (a trial gave the same leaves and anchors),
+  but it has not been run, so the
   figures above come from a database without the marks, and the next
   `make` reruns the stage.
 
