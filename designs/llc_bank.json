@@ -1,7 +1,7 @@
 {
     "top": "llc_bank",
     "files": ["rtl/common/llc_clock_gate.v", "rtl/common/llc_sram_256x128.v", "rtl/common/llc_sram_256x32.v", "rtl/bank/*.v"],
-    "inc": [],
+    "inc": ["rtl/common"],
     "clocks": [
         {"port": "clk", "period_ns": 0.889, "target_ns": 0.889}
     ],
@@ -10,7 +10,7 @@
         "top": "llc_data_tb",
         "instance": "dut.u_bank0",
         "files": ["rtl/common/llc_sync.v", "rtl/common/llc_sram_64x256.v", "rtl/top/*.v", "model/llc_reference.sv", "tb/llc_data_tb.sv"],
-        "inc": ["tb"],
+        "inc": ["tb", "rtl/common"],
         "plusargs": [
             "+test=workload",
             "+test=random +seed=1",

@@ -1,7 +1,7 @@
 {
     "top": "llc_data",
     "files": ["rtl/common/*.v", "rtl/bank/*.v", "rtl/top/*.v"],
-    "inc": [],
+    "inc": ["rtl/common"],
     "clocks": [
         {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
         {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
@@ -11,7 +11,7 @@
     "bench": {
         "top": "llc_data_tb",
         "files": ["model/llc_reference.sv", "tb/llc_data_tb.sv"],
-        "inc": ["tb"],
+        "inc": ["tb", "rtl/common"],
         "plusargs": [
             "+test=workload",
             "+test=random +seed=1",

@@ -25,8 +25,9 @@ foreach lib [concat [macro_libs $macros] $blocks] {
 }
 
 # rtl
+set include_flags [lmap dir $rtl_include_dirs {string cat -I $dir}]
 foreach file $rtl_files {
-    read_verilog -defer -sv $file
+    read_verilog -defer -sv {*}$include_flags $file
 }
 foreach {name value} $rtl_parameters {
     chparam -set $name $value $top

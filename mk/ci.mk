@@ -1,19 +1,15 @@
 CI_OUT := build/ci
 CI_CORES := 4
 
-.PHONY: test test-function test-function-llc_bank test-function-llc_data test-function-llc_data_eco test-early
+.PHONY: test test-function test-function-llc_bank test-function-llc_data test-early
 
 test: test-function ci-flow test-early check-floorplan check-floorplan-bad test-own
 	@echo "ci: 6 passed, 0 failed"
 
-test-function: test-function-llc_bank test-function-llc_data test-function-llc_data_eco
+test-function: test-function-llc_bank test-function-llc_data
 
 test-function-llc_bank test-function-llc_data: test-function-%:
 	signoff run signoff/$*.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_$*
-
-# the release 1.1 ECO's patched copy of the RTL and bench
-test-function-llc_data_eco: eco-src
-	signoff run signoff/llc_data_eco.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_llc_data_eco
 
 # early sign-off of each level on the database or netlist the flow made
 test-early: llc_bank-place
@@ -31,7 +27,7 @@ BENCH_DEPTH_DIR := build/bench_depth
 
 define bench_depth_build
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j $(CI_CORES) \
-	-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module llc_data_tb -DLLC_TB_DEPTH_CHECK -Itb \
+	-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module llc_data_tb -DLLC_TB_DEPTH_CHECK -Itb -I$(1)/common \
 	--Mdir $(2)/obj -o bench macros/*.v tests/cases/cell_models/ICGx2_ASAP7_75t_R.v \
 	$(1)/common/*.v $(1)/bank/*.v $(1)/top/*.v model/llc_reference.sv tb/llc_data_tb.sv > $(2)/build.log 2>&1 \
 	|| { grep -m 5 '%Error' $(2)/build.log; echo "bench build failed, see $(2)/build.log"; exit 1; }

@@ -24,7 +24,7 @@ $(1)_DIR := $(FLOW_BUILD)/$(1)
 $(1)_SETUP := flow/$(1)/setup.tcl
 $(1)_ENV := BLOCK=$(1) SETUP=$$($(1)_SETUP) OUT_DIR=$$($(1)_DIR)
 $(1)_SDC := $$(wildcard constraints/$(1).func.sdc)
-$(1)_RTL = $$(shell tclsh flow/setup_files.tcl $$($(1)_SETUP) rtl_files)
+$(1)_RTL = $$(shell tclsh flow/setup_files.tcl $$($(1)_SETUP) rtl_files) $$(shell tclsh flow/setup_files.tcl $$($(1)_SETUP) rtl_includes)
 $(1)_VIEWS = $$(shell tclsh flow/setup_files.tcl $$($(1)_SETUP) block_views)
 
 $$($(1)_DIR)/1_synth.sum: FORCE $$($(1)_RTL) $$($(1)_VIEWS) flow/synth.tcl flow/platform.tcl $$($(1)_SETUP)

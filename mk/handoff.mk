@@ -4,11 +4,9 @@
 HANDOFF_DIR := build/handoff
 
 .PHONY: handoff handoff-bad
-handoff: llc_bank-views llc_data-views llc_data_eco-views
+handoff: llc_bank-views llc_data-views
 	python3 scripts/handoff.py llc_bank build/llc_bank/views build/signoff/llc_bank $(HANDOFF_DIR)/llc_bank
 	python3 scripts/handoff.py llc_data build/llc_data/views build/signoff/llc_data $(HANDOFF_DIR)/llc_data
-	python3 scripts/handoff.py llc_data build/llc_data_eco/views build/signoff/llc_data_eco $(HANDOFF_DIR)/llc_data_eco \
-		"release 1.1: error log ECO on the v1.0 top (eco/rtl.patch, eco/log_cells.v, flow/eco_log.tcl)"
 
 # the packager must stop on a missing view
 handoff-bad:

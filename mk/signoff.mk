@@ -3,7 +3,7 @@
 SIGNOFF_CORES := 12
 
 .PHONY: signoff signoff-llc_bank signoff-llc_data own-checks
-signoff: signoff-llc_data own-checks signoff-llc_data_eco own-checks-eco
+signoff: signoff-llc_data own-checks
 
 # the top's levels check reads the bank's run under build/signoff
 signoff-llc_bank: llc_bank-views

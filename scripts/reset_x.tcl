@@ -31,7 +31,7 @@ foreach pattern [list $root/macros/*.v $rtl/common/*.v $rtl/top/*.v $rtl/bank/*.
 
 file delete -force $work
 file mkdir $work
-if {[catch {exec timeout 120 iverilog -g2012 -s reset_x_tb -o $work/reset_x.vvp {*}$sources > $work/compile.log 2>@1}]} {
+if {[catch {exec timeout 120 iverilog -g2012 -I $rtl/common -s reset_x_tb -o $work/reset_x.vvp {*}$sources > $work/compile.log 2>@1}]} {
     puts [exec tail -20 $work/compile.log]
     fail "compilation failed, see $work/compile.log"
 }

@@ -3,6 +3,8 @@ set sdc constraints/llc_bank.func.sdc
 
 # synthesis
 set rtl_files [concat [lsort [glob rtl/common/*.v]] [lsort [glob rtl/bank/*.v]]]
+set rtl_include_dirs {rtl/common}
+set rtl_includes [lsort [glob rtl/common/*.vh]]
 set rtl_parameters {}
 set macros {fakeram_256x128 fakeram7_256x32}
 set block_libs {}

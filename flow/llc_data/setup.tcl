@@ -3,6 +3,8 @@ set sdc constraints/llc_data.func.sdc
 
 # synthesis
 set rtl_files [concat [lsort [glob rtl/common/*.v]] [lsort [glob rtl/top/*.v]]]
+set rtl_include_dirs {rtl/common}
+set rtl_includes [lsort [glob rtl/common/*.vh]]
 set rtl_parameters {}
 set macros {fakeram7_64x256}
 

@@ -1,5 +1,7 @@
+`include "llc_config.vh"
+
 module llc_bank #(
-    parameter WB_BEATS = 4
+    parameter WB_BEATS = `LLC_WB_BEATS
 ) (
     input          clk,
     input          rst,

@@ -1,5 +1,7 @@
+`include "llc_config.vh"
+
 module llc_bank_write_buffer #(
-    parameter WB_BEATS = 6
+    parameter WB_BEATS = `LLC_WB_BEATS
 ) (
     input          clk,
     input          reset,

@@ -1,3 +1,5 @@
+`include "llc_config.vh"
+
 module llc_inflight_list (
     input        clk,
     input        rst,
@@ -20,7 +22,7 @@ module llc_inflight_list (
     localparam ENTRIES = 6;
 
     // lines of the bank write buffer, WB_BEATS / 2 in llc_bank
-    localparam WRITE_LINES = 2;
+    localparam [2:0] WRITE_LINES = `LLC_WB_BEATS / 2;
 
     reg [1:0] entry_op [0:ENTRIES-1];
     reg [8:0] entry_line [0:ENTRIES-1];
@@ -97,7 +99,9 @@ module llc_inflight_list (
 
     // a push in this cycle counts already, because it was issued a cycle ago
     assign full = count + {2'd0, push} >= ENTRIES;
-    assign write_full = write_count + {1'b0, push_write} >= WRITE_LINES;
+    // a line whose gate_done is registered in this cycle is free for this
+    // cycle's decision, that is from D+6 of the WRITE or FILL that held it
+    assign write_full = {1'b0, write_count} + {2'd0, push_write} >= WRITE_LINES + {2'd0, pop_write};
     assign head_line = entry_line[head];
     assign replay_pending = replay_left != 3'd0;
     assign replay_op = entry_op[replay_pointer];
