@@ -29,20 +29,22 @@ flat-timing:
 	exit $$status
 
 # each case edits the bank's parasitics, the top's netlist or the functional
-# constraints, and the run must fail with its message
+# or flat constraints, and the run must fail with its message
 flat-timing-bad:
 	@for case in tests/cases/flat_timing_*; do \
 		work=$(FLAT_DIR)/bad/$$(basename $$case); \
 		mkdir -p $$work; \
 		sdc=constraints/llc_data.func.sdc; \
+		flat_sdc=constraints/llc_data.flat.sdc; \
 		spef=$(FLAT_BANK_SPEF); \
 		netlist=$(FLAT_TOP_NETLIST); \
 		if [ -f $$case/sdc.sed ]; then sed -f $$case/sdc.sed $$sdc > $$work/llc_data.func.sdc; sdc=$$work/llc_data.func.sdc; fi; \
+		if [ -f $$case/flat_sdc.sed ]; then sed -f $$case/flat_sdc.sed $$flat_sdc > $$work/llc_data.flat.sdc; flat_sdc=$$work/llc_data.flat.sdc; fi; \
 		if [ -f $$case/spef.sed ]; then sed -f $$case/spef.sed $$spef > $$work/llc_bank.spef; spef=$$work/llc_bank.spef; fi; \
 		if [ -f $$case/netlist.sed ]; then sed -f $$case/netlist.sed $$netlist > $$work/llc_data.v; netlist=$$work/llc_data.v; fi; \
-		if cmp -s $$sdc constraints/llc_data.func.sdc && cmp -s $$spef $(FLAT_BANK_SPEF) && cmp -s $$netlist $(FLAT_TOP_NETLIST); then echo "$$case: no input changed"; exit 1; fi; \
+		if cmp -s $$sdc constraints/llc_data.func.sdc && cmp -s $$flat_sdc constraints/llc_data.flat.sdc && cmp -s $$spef $(FLAT_BANK_SPEF) && cmp -s $$netlist $(FLAT_TOP_NETLIST); then echo "$$case: no input changed"; exit 1; fi; \
 		expected=$$(cat $$case/expected); \
-		output=$$(env $(FLAT_ENV) TOP_NETLIST=$$netlist BANK_SPEF=$$spef SDC=$$sdc MODE=func CORNER=SS OUT_DIR=$$work/run \
+		output=$$(env $(FLAT_ENV) TOP_NETLIST=$$netlist BANK_SPEF=$$spef SDC=$$sdc FLAT_SDC=$$flat_sdc MODE=func CORNER=SS OUT_DIR=$$work/run \
 			$(FLAT_STA) scripts/flat_timing.tcl 2>&1); status=$$?; \
 		echo "$$output" | grep '^FAIL'; \
 		if [ $$status -eq 0 ]; then echo "$$case: flat timing passed a bad input"; exit 1; fi; \

@@ -26,8 +26,9 @@ foreach block {llc_bank llc_data} {
 }
 set top [exec tclsh flow/setup_files.tcl flow/llc_data/setup.tcl top]
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$top.$mode.sdc"}]
+set flat_sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/$top.flat.sdc"}]
 
-set inputs [concat $libs [list $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(BANK_NETLIST) $::env(BANK_SPEF) $sdc]]
+set inputs [concat $libs [list $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(BANK_NETLIST) $::env(BANK_SPEF) $sdc $flat_sdc]]
 foreach file $inputs {
     if {![file readable $file]} {
         fail "input $file is missing"
@@ -93,18 +94,37 @@ if {[llength $missing] || $partial} {
 # constraints, with the clock tree built; a name that matches nothing stops
 # the run
 set ::clock_tree_built 1
-sta::redirect_string_begin
-set status [catch {read_sdc $sdc} error]
-set messages [sta::redirect_string_end]
-puts -nonewline $messages
-# OpenSTA stops with "stoi" where a bus pattern such as name[*] matches no
-# port, so an error is reported with that hint
-if {$status} {
-    fail "$sdc stops with '$error', where a bus pattern may have matched no port"
+foreach file [list $sdc $flat_sdc] {
+    sta::redirect_string_begin
+    set status [catch {read_sdc $file} error]
+    set messages [sta::redirect_string_end]
+    puts -nonewline $messages
+    # OpenSTA stops with "stoi" where a bus pattern such as name[*] matches no
+    # port, so an error is reported with that hint
+    if {$status} {
+        fail "$file stops with '$error', where a bus pattern may have matched no port"
+    }
+    set unmatched [lsearch -all -inline -regexp [split $messages "\n"] {not found|matches nothing|no .* matched}]
+    if {[llength $unmatched]} {
+        fail "[llength $unmatched] constraints in $file match nothing"
+    }
 }
-set unmatched [lsearch -all -inline -regexp [split $messages "\n"] {not found|matches nothing|no .* matched}]
-if {[llength $unmatched]} {
-    fail "[llength $unmatched] constraints in $sdc match nothing"
+
+# every sram of both levels carries the derate of its typical-only view
+set derated {}
+foreach name {sram_cells bank_sram_cells} {
+    if {![info exists ::$name]} {
+        fail "the constraints set no $name"
+    }
+    foreach cell [set ::$name] {
+        lappend derated [get_name $cell]
+    }
+}
+set srams [lsort -unique [lmap cell [get_cells -hierarchical * -filter "ref_name =~ fakeram*"] { get_property $cell ref_name }]]
+set underated [lmap master $srams { expr {$master in $derated ? [continue] : $master} }]
+puts "srams: [llength [get_cells -hierarchical * -filter "ref_name =~ fakeram*"]] instances of [join $srams {, }], derated: [join [lsort -unique $derated] {, }]"
+if {[llength $srams] == 0 || [llength $underated]} {
+    fail "SRAM masters without the 10% derate: [join $underated {, }]"
 }
 
 # slack of the session's check
