@@ -131,8 +131,8 @@ case handled, and "open" where nothing covers it yet.
        (DR-23). The banks stand 10 um from the north and south edges.
      - ``llc_data`` global route, the bus table (Bus table chapter), and
        the complete sign-off run of the top (run record Clock tree and
-       routing of the top, section Detailed route and GDS). The lane routes,
-       but misses its budget and the slew limit, so the row is open.
+       routing of the top, section Detailed route and GDS). The lane's
+       budgets and slew are covered under DR-23.
    * - DR-12
      - high
      - With the store pair at the spine centre, 66.5 of 76 um are blocked on
@@ -162,8 +162,8 @@ case handled, and "open" where nothing covers it yet.
      - The return mux feeds the output register directly. Six stages give a
        latency of six, with one spare station before the limit of seven.
      - ``test=collide``, and flat timing of both levels (``make
-       flat-timing``), which ran on the final netlists and fails on the mesh
-       lane, so the timing half of the row is open
+       flat-timing``), which passes in the release run (run record Release
+       1.0 run, section Verdicts)
    * - DR-15
      - high
      - A squashed EVICT of a dirty line returns RETRY, and the FILL of the same
@@ -254,9 +254,9 @@ case handled, and "open" where nothing covers it yet.
        rest of each bay is blocked, and M2 is closed in the channels outside
        the bays, so the lane runs on M4 and M6. This replaces the unrepeated
        channels of DR-11.
-     - open until the routed lane meets its budgets and the slew limit (the
-       unrepeated lane is in run record Clock tree and routing of the top,
-       sections Detailed route and GDS and Sign-off of the top)
+     - the release run (run record Release 1.0 run, section Verdicts), in
+       which the top's slack and electrical checks, the lane's budgets and
+       slew among them, and flat timing pass
    * - DR-24
      - high
      - The top's static drop was 7.27% on VSS, and 4.28% on VDD at the same
@@ -274,9 +274,10 @@ case handled, and "open" where nothing covers it yet.
        in the spine and the bays only and joins M7 through M5 and M6, with no
        stack from M2 straight to M7. Each row end away from the core edge
        has an M5 strap of each supply within 2 um.
-     - open until the static drop is read for each rail on the new grid, with
-       both rails' worst instances in a run record, before the grid is taken
-       further
+     - the release run's static drop check, which passes on both rails (run
+       record Release 1.0 run, section Verdicts). Both rails' worst instances
+       on this grid are in run record Closing the top's sign-off misses,
+       section ECO, GDS and complete sign-off on the new grid (flow 3586796)
    * - DR-25
      - medium
      - The spine's new M6 straps would end on the banks' M6 bus pins at the
@@ -290,9 +291,10 @@ case handled, and "open" where nothing covers it yet.
        tracks and their mirror image, where the spine's straps lie beside a
        south bank, so no spine strap meets a bank M6 pin in any orientation.
        The bank's core and M6 straps end 0.54 um short of its pin edge.
-     - open until ``make check-floorplan-llc_data`` passes on the top,
-       ``make check-floorplan-llc_data-bad`` fails on its M6 case, and
-       detailed route leaves no marker at the bank pins. The check tests
+     - the release run (run record Release 1.0 run, sections Course of the
+       run and Verdicts), in which ``make check-floorplan-llc_data`` passes
+       on the top, ``make check-floorplan-llc_data-bad`` sees its M6 case
+       fail, and the top's detailed route leaves no marker. The check tests
        every bank M6 pin against the top's M6 supply shapes in each
        orientation.
    * - DR-26

@@ -50,9 +50,9 @@ it. A sender keeps valid and its data unchanged until the transfer. The slice
 drives ``req_ready``, ``wr_ready``, ``ring_in_ready`` and all its valid outputs
 from registers, and holds ``rd_data``, ``rd_status`` and ``rd_tag`` unchanged
 while ``rd_valid`` is high and ``rd_ready`` is low. While ``rd_valid`` is low
-they keep the last beat, except in the first cycle of reset and while a
-rebuild squashes a READ or EVICT, whose empty beat slots still load the
-output register. A receiver must not read them without ``rd_valid``.
+they keep the last beat, except in the first two cycles of a core reset and
+while a rebuild squashes a READ or EVICT, whose empty beat slots still load
+the output register. A receiver must not read them without ``rd_valid``.
 
 Requests
 --------
@@ -131,7 +131,7 @@ dispatch and ``rd_ready`` has been high. Dispatch holds a request when:
 * it is a READ or EVICT less than two cycles after another one
 * it is a WRITE or FILL whose two beats were not both accepted at least two
   cycles before its issue
-* its bank's write buffer (two lines) is full, or the return path has no room
+* its bank's write buffer (three lines) is full, or the return path has no room
 * its bank is rebuilding or replaying
 * an older request is held
 
@@ -195,8 +195,17 @@ write of that bank (a WRITE, a FILL, or the corrected line of a rebuild) after
 the parity bits are generated and after the delta to the store is formed. A
 data flip (bit 0 to 511) leaves the data wrong and the parity bit of its chunk
 unchanged. A parity flip (bit 0 to 31) leaves the data right and one parity
-bit wrong. The flip is taken by the core a few cycles after the ring write.
-STATUS shows it pending until then, and armed until it is applied.
+bit wrong. STATUS shows the flip pending until the ring side has seen the
+core take it, and armed from the take until it is applied.
+
+The core takes the flip at most 2 ``ring_clk`` cycles and 4 ``clk`` cycles
+after the write's frame is taken, and a read whose frame is taken 5 or more
+``ring_clk`` cycles after it no longer shows the flip pending. A write with
+bit 15 set while a flip is armed and none is pending stays pending until the
+armed flip is applied, and is then armed. When the write's frame is taken in
+the cycle at whose end pending clears for an earlier flip, or in the next
+cycle, its request waits while the core's acknowledge of that flip is still
+seen on the ring side, and both bounds grow by 2 ``ring_clk`` cycles.
 
 Register ring
 -------------
@@ -237,14 +246,20 @@ Addr     Register            Acc   Reset         Bits
                                                  a write asks for a clear (release 1.1)
 =======  ==================  ====  ============  =====================================================
 
-Other addresses read as zero and ignore writes. A write to INJECT with bit 15
-set arms the flip unless one is pending. Counters are 16 bits, saturate, and
-count while CONTROL bit 0 is set. Kind 0 is CLEAN, 1 CORRECTED,
-2 UNCORRECTABLE and 3 FATAL. Counters, the log and the armed flag live on
-``clk`` and are copied to the ring side continuously, so a read never waits
-for the core and returns a value at most 24 ``ring_clk`` cycles old. Counters
-and log are cleared by a core reset. The log is described below for release
-1.1; release 1.0 differs where its subsection says.
+Other addresses read as zero and ignore writes. Bits that the table does not
+list read 0 and ignore writes, apart from bit 10 of a write to LOG (see Error
+log). A write to INJECT with bit 15 set arms the flip unless one is pending,
+and one with bit 15 clear only sets the fields. A write to INJECT while a flip
+is pending is ignored whole. Pending is judged in the write's access cycle,
+the cycle after its frame is taken, so a write in the cycle at whose end
+pending clears is ignored, and its response frame shows bit 15 clear with the
+old fields. Counters are 16 bits, saturate, and count while CONTROL bit 0 is
+set. Kind 0 is CLEAN, 1 CORRECTED, 2 UNCORRECTABLE and 3 FATAL. Counters, the
+log and the armed flag live on ``clk`` and are copied to the ring side
+continuously, so a read never waits for the core and returns a value at most
+24 ``ring_clk`` cycles old. Counters and log are cleared by a core reset.
+The log is described below for release 1.1; release 1.0 differs where its
+subsection says.
 
 Error log
 ~~~~~~~~~
@@ -255,9 +270,10 @@ or poisoned a group (2), with the bank and the index of the line that the
 bank reports (the same events that the counters count). For a poisoned group
 that is one of the group's poisoned lines. The severity of an event is its kind, so FATAL is
 above UNCORRECTABLE, which is above CORRECTED, which is above CLEAN. Events are
-logged only while CONTROL bit 1 is set (as the core sees it, a few ``clk``
-cycles after the write). While it is 0 no event is logged and overflow is not
-set, and the log keeps what it holds.
+logged only while CONTROL bit 1 is set as the core sees it, at most 1
+``ring_clk`` cycle and 4 ``clk`` cycles after the frame of a CONTROL write is
+taken. The same bound holds for counting under CONTROL bit 0. While bit 1 is 0 no event
+is logged and overflow is not set, and the log keeps what it holds.
 
 *What the log holds.* LOG bit 15 (valid) is 0 while the log is empty. In each
 ``clk`` cycle with at least one event, the event *taken* is the most severe of
@@ -323,8 +339,8 @@ is 0, leaves the log as it is. A ring reset alone leaves the log and overflow
 as they are, drops a clear request that the core has not acknowledged, and
 never starts a clear: a request starts only from a LOG write. Because the
 request reaches the core through a two-flop synchronizer, a request that the
-ring drops can still be taken by the core in the first three ``clk`` cycles
-after the ring enters reset. That clear uses the value written with it, since
+ring drops can still be taken by the core up to 4 ``clk`` cycles after the
+ring enters reset. That clear uses the value written with it, since
 the written value is not changed by the reset. Counters, the armed flag and
 CONTROL behave on each reset as described under Resets.
 
@@ -360,22 +376,29 @@ low. Requests, write beats and responses that were not complete are dropped,
 including a transfer accepted in the two cycles before the reset took effect.
 When ``rst_n`` is asserted the tag pipeline and the mesh stop must drop every
 request and write beat not yet transferred, so the first beat after the reset
-is beat 0 of the next WRITE or FILL. After reset the store clears its 64 words
-(64 cycles), and then ``req_ready`` and ``wr_ready`` rise. A request or beat
-offered in that first cycle is taken. Every line is then clean and unpoisoned.
-The array keeps its contents, but a READ or EVICT of a line not written since
-the reset may return any data, with status OK or REFETCH. Counters and the log
-read zero. STATUS bit 0 reads 1 on the ring from a few ring cycles after the
-core enters reset until the store is clear. The ring works throughout.
+is beat 0 of the next WRITE or FILL. After reset the store clears its 64
+words, and ``req_ready`` and ``wr_ready`` rise 65 cycles after the domain
+leaves reset. A request or beat offered in that first cycle is taken. Every
+line is then clean and unpoisoned. The array keeps its contents, but a READ or
+EVICT of a line not written since the reset may return any data, with status
+OK or REFETCH. Counters and the log read zero. STATUS bit 0 reads 1 in a read
+whose frame is taken from 2 ``ring_clk`` cycles and 1 ``clk`` cycle after the
+core enters reset until ``req_ready`` rises, and 0 in one taken 2 ``ring_clk``
+cycles or more after ``req_ready`` rises. A flip armed in the core is dropped.
+One still pending on the ring side is armed after the reset, unless the core
+had already taken it, in which case it is either dropped or armed again. The
+ring works throughout.
 
 *Ring reset alone* (``ring_rst_n``). From two to three ``ring_clk`` cycles after
 ``ring_rst_n`` falls until two to three cycles after it rises, ``ring_in_ready``
 and ``ring_out_valid`` are low and a frame held in the slice is dropped,
 including one accepted in the two cycles before the reset took effect. CONTROL
-returns to its reset value, which reaches the core a few ``clk`` cycles later.
-An injection still pending is dropped; one already armed in the core stays.
-A frame offered in the first cycle that ``ring_in_ready`` is high is taken.
-Requests on ``clk`` go on as usual.
+returns to its reset value, which reaches the core at most 1 ``ring_clk``
+cycle and 4 ``clk`` cycles after the ring domain enters reset. A pending
+injection that the core has not taken by 1 ``ring_clk`` cycle and 3 ``clk``
+cycles after the ring enters reset is dropped, and one that it has taken stays
+armed. A frame offered in the first cycle that ``ring_in_ready`` is high is
+taken. Requests on ``clk`` go on as usual.
 
 Scan
 ----

@@ -72,7 +72,7 @@ the store fully busy. The requests must also spread over the banks. A WRITE
 that follows the previous WRITE two cycles later must go to another bank or set,
 because the earlier one's array write and the later one's old-copy read would
 fall on the same edge of a single-port SRAM. Full rate also needs both write
-beats of a line to arrive no later than its request.
+beats of a line to be accepted before the cycle of its request.
 
 Size
 ----
