@@ -13,6 +13,7 @@
         "inc": ["tb", "rtl/common"],
         "plusargs": [
             "+test=workload",
+            "+test=one_bank",
             "+test=random +seed=1",
             "+test=random +seed=2",
             "+test=collide",

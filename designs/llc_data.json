@@ -14,6 +14,7 @@
         "inc": ["tb", "rtl/common"],
         "plusargs": [
             "+test=workload",
+            "+test=one_bank",
             "+test=random +seed=1",
             "+test=random +seed=2",
             "+test=collide",

@@ -131,7 +131,7 @@ case handled, and "open" where nothing covers it yet.
        (DR-23). The banks stand 10 um from the north and south edges.
      - ``llc_data`` global route, the bus table (Bus table chapter), and
        the complete sign-off run of the top (run record Clock tree and
-       routing of the top, section Detailed route and GDS). The lane's
+       routing of the top, section Detailed route and GDS, 120 um spine). The lane's
        budgets and slew are covered under DR-23.
    * - DR-12
      - high
@@ -326,7 +326,7 @@ case handled, and "open" where nothing covers it yet.
        existing ungated clock leaves that clock no port register, with no
        new clock buffer. Flat timing runs on the ECO database.
      - the ECO stage's route figures, the ECO's sign-off run and
-       ``make flat-timing-eco`` (runs/llc_data-eco.rst)
+       ``make flat-timing-eco`` (run record Error log ECO (release 1.1))
    * - DR-28
      - medium
      - The log holds UNCORRECTABLE with overflow 0. A FATAL arrives and

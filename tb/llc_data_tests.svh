@@ -45,6 +45,7 @@
         startup();
         case (test_name)
             "workload": test_workload();
+            "one_bank": test_one_bank();
             "random": test_random();
             "collide": test_collide();
             "errors": test_errors();
@@ -104,6 +105,115 @@
         $display("FIGURE steady_to_ns %0.3f", write_accept_times[write_accept_times.size() - 101]);
         if (line_in > 2.0 || line_in == 0.0 || line_out > 2.0 || line_out == 0.0)
             fail($sformatf("throughput %0.3f cycles per line in and %0.3f out, expected 2", line_in, line_out));
+    endtask
+
+    // cycles per line in and out and READs later than six cycles, over the pairs of one part
+    function automatic void report_pairs(string part, request_item writes [$], request_item reads [$], int done_from);
+        int count;
+        int late;
+        int early;
+        int ahead;
+        longint latency;
+        longint span_in;
+        longint span_out;
+        count = read_done_cycles.size() - done_from;
+        late = 0;
+        early = 0;
+        ahead = 0;
+        foreach (writes[i])
+            if (writes[i].beat1_cycle < writes[i].accept_cycle)
+                ahead++;
+        foreach (reads[i]) begin
+            latency = reads[i].answer_cycle - reads[i].accept_cycle;
+            if (!reads[i].answered || latency > 6)
+                late++;
+            else if (latency < 6)
+                early++;
+        end
+        span_in = writes[writes.size() - 1].accept_cycle - writes[0].accept_cycle;
+        span_out = count > 1 ? read_done_cycles[done_from + count - 1] - read_done_cycles[done_from] : 0;
+        $display("%s: %0d WRITE and READ pairs, %0.3f cycles per line in, %0.3f cycles per line out, %0d READs later than 6 cycles",
+                 part, writes.size(), real'(span_in) / real'(writes.size() - 1), count > 1 ? real'(span_out) / real'(count - 1) : 0.0, late);
+        $display("FIGURE %s_cycles_per_line_in %0.3f", part, real'(span_in) / real'(writes.size() - 1));
+        $display("FIGURE %s_cycles_per_line_out %0.3f", part, count > 1 ? real'(span_out) / real'(count - 1) : 0.0);
+        $display("FIGURE %s_late_reads %0d", part, late);
+
+        // the section's conditions, which the traffic must meet for the figures to count
+        if (ahead != writes.size())
+            fail($sformatf("%s: only %0d of %0d WRITEs had both beats accepted before their request", part, ahead, writes.size()));
+        if (count != reads.size())
+            fail($sformatf("%s: only %0d of %0d READs answered", part, count, reads.size()));
+        if (early > 0)
+            fail($sformatf("%s: %0d READs answered sooner than 6 cycles", part, early));
+        if (span_in != 2 * (writes.size() - 1) || span_out != 2 * (reads.size() - 1) || late > 0)
+            fail($sformatf("%s: expected 2 cycles per line in and out with every READ at 6 cycles", part));
+    endfunction
+
+    // WRITE and READ pairs under the conditions of the Interface chapter, section Throughput, with every WRITE
+    // to bank 0 in alternate sets and the READs to banks 1 to 3 in turn, then with each WRITE to a random bank
+    task automatic test_one_bank();
+        int banks [$];
+        int pool [2][$];
+        int lines [$];
+        request_item writes [$];
+        request_item reads [$];
+        request_item item;
+        int done_from;
+        int write_bank;
+        int read_bank;
+        int last_write_bank;
+        int set;
+        int pairs [2];
+        string parts [2];
+        banks = '{0, 1, 2, 3};
+        for (int i = 0; i < 16; i++) begin
+            pool[0].push_back(i * 16 + rng.below(16));
+            pool[1].push_back(256 + i * 16 + rng.below(16));
+        end
+        lines = pool[0];
+        for (int i = 0; i < 16; i++)
+            lines.push_back(pool[1][i]);
+        initialize_lines(banks, lines);
+
+        pairs = '{2000, 3000};
+        parts = '{"one_bank", "random_bank"};
+        for (int part = 0; part < 2; part++) begin
+            writes.delete();
+            reads.delete();
+            done_from = read_done_cycles.size();
+            last_write_bank = -1;
+            read_bank = -1;
+            set = 0;
+            for (int i = 0; i < pairs[part]; i++) begin
+                if (part == 0) begin
+                    write_bank = 0;
+                    set = i % 2;
+                    read_bank = 1 + i % 3;
+                end else begin
+                    do
+                        write_bank = rng.below(4);
+                    while (write_bank == read_bank);
+                    set = write_bank == last_write_bank ? 1 - set : rng.below(2);
+                    do
+                        read_bank = rng.below(4);
+                    while (read_bank == write_bank);
+                end
+                last_write_bank = write_bank;
+                item = send(OP_WRITE, write_bank, pool[set][rng.below(16)]);
+                if (i == 0)
+                    item.not_before = cycle + 16;
+                writes.push_back(item);
+                reads.push_back(send(OP_READ, read_bank, lines[rng.below(32)]));
+            end
+            wait_core_idle();
+            report_pairs(parts[part], writes, reads, done_from);
+        end
+
+        foreach (banks[b])
+            foreach (lines[l])
+                void'(send(OP_READ, banks[b], lines[l]));
+        wait_core_idle();
+        check_counters("after the pairs");
     endtask
 
     // mixed traffic on few lines, so that requests meet, then with flips that start rebuilds under traffic
@@ -237,6 +347,58 @@
             fail($sformatf("%s: %s got no answer", name, request_text(second)));
     endfunction
 
+    // three lines in one bank's write buffer, then the first WRITE's line taken again
+    task automatic write_buffer_lines(int base);
+        request_item writes [4];
+        request_item reads [2];
+        int lines [4];
+        int offsets [5];
+        int expected [5];
+        longint decision;
+        int third;
+        int fourth;
+        lines = '{base, base + 256, base + 32, base + 257};
+
+        // from idle each WRITE passes every dispatch rule in the cycle after it is accepted (D1, D1+2, D1+4), the third taking the last
+        // of three write-buffer lines, and the fourth in D1+6 takes the first WRITE's line, which is free for that decision
+        expected = '{2, 4, 5, 6, 7};
+        for (int bank = 0; bank < 4; bank++) begin
+            writes[0] = send(OP_WRITE, bank, lines[0]);
+            writes[0].not_before = cycle + 20;
+            writes[1] = send(OP_WRITE, bank, lines[1], 1);
+            writes[2] = send(OP_WRITE, bank, lines[2], 1);
+            reads[0] = send(OP_READ, (bank + 1) % 4, base + 1);
+            writes[3] = send(OP_WRITE, bank, lines[3]);
+            reads[1] = send(OP_READ, (bank + 2) % 4, base + 1);
+            wait_core_idle();
+
+            // a WRITE issues before the READ behind it, and a READ issues five cycles before its beat 0
+            decision = writes[0].accept_cycle + 1;
+            third = int'(reads[0].answer_cycle - 6 - decision);
+            fourth = int'(reads[1].answer_cycle - 6 - decision);
+            offsets = '{int'(writes[1].accept_cycle - writes[0].accept_cycle), int'(writes[2].accept_cycle - writes[0].accept_cycle),
+                        int'(reads[0].accept_cycle - writes[0].accept_cycle), int'(writes[3].accept_cycle - writes[0].accept_cycle),
+                        int'(reads[1].accept_cycle - writes[0].accept_cycle)};
+            $display("write-buffer lines, bank %0d: WRITE, WRITE, WRITE, READ, WRITE, READ accepted in cycles 0, %0d, %0d, %0d, %0d, %0d; third WRITE issued in D1+%0d, fourth in D1+%0d",
+                     bank, offsets[0], offsets[1], offsets[2], offsets[3], offsets[4], third, fourth);
+            if (writes[3].beat1_cycle >= writes[0].accept_cycle)
+                fail($sformatf("write-buffer lines, bank %0d: the last beat came in cycle %0d, not ahead of the first WRITE in cycle %0d",
+                               bank, writes[3].beat1_cycle, writes[0].accept_cycle));
+            if (offsets != expected)
+                fail($sformatf("write-buffer lines, bank %0d: requests accepted in cycles 0, %0d, %0d, %0d, %0d, %0d, expected 0, 2, 4, 5, 6, 7",
+                               bank, offsets[0], offsets[1], offsets[2], offsets[3], offsets[4]));
+            if (third != 4)
+                fail($sformatf("write-buffer lines, bank %0d: third WRITE issued in D1+%0d (READ behind it after %0d cycles), the rules give D1+4",
+                               bank, third, reads[0].answer_cycle - reads[0].accept_cycle));
+            if (fourth != 6)
+                fail($sformatf("write-buffer lines, bank %0d: fourth WRITE issued in D1+%0d (READ behind it after %0d cycles), the rules give D1+6",
+                               bank, fourth, reads[1].answer_cycle - reads[1].accept_cycle));
+            foreach (lines[i])
+                void'(send(OP_READ, bank, lines[i]));
+            wait_core_idle();
+        end
+    endtask
+
     task automatic test_collide();
         int banks [$];
         int lines [$];
@@ -339,6 +501,8 @@
         wait_core_idle();
         $display("MC-2: FILL of bank %0d line 0x%03h, WRITE of line 0x%03h, READ of the filled line held a cycle, both lines read back",
                  bank1, line2, line1);
+
+        write_buffer_lines(base);
 
         check_counters("after the collisions");
         foreach (banks[b]) begin
