@@ -74,9 +74,12 @@ write data                     For a first issue of a WRITE or FILL, two beats n
                                yet claimed are in the write-data FIFO. A beat
                                accepted on the port in cycle k counts from cycle
                                k+2.
-write-buffer credit            The bank has a free line in its write buffer
-                               (WRITE and FILL issued and not yet past the gate,
-                               squashed ones included, fewer than ``WB_BEATS/2``).
+write-buffer credit            The bank has a free line in its write buffer.
+                               Each of its ``WB_BEATS/2`` lines (three) is held
+                               by a WRITE or FILL from its issue in D, squashed
+                               ones included, and is free again for the
+                               decision in D+6, the cycle after its
+                               ``gate_done`` pulse.
 return credit                  For a first issue of a READ or EVICT, the return
                                path has room for two more beats.
 write-bus reservation          A WRITE or FILL issued in D loads the write fan-out
@@ -201,7 +204,11 @@ A bank takes every write beat addressed to it, whether it is held or not,
 because the beats of WRITEs issued just before a squash still arrive and their
 replays will find them in the buffer.
 
-The write buffer holds ``WB_BEATS`` beats (4), that is two lines, in a ring.
+The write buffer holds ``WB_BEATS`` beats (6), that is three lines, in a ring.
+``WB_BEATS`` is set once for the block (rtl/common/llc_config.vh), and the
+dispatch's in-flight lists count half of it as lines. Three lines are needed
+for a WRITE to one bank every two cycles, because a line is held from the
+decision in D until the decision in D+6.
 Beats are written in arrival order and the gate consumes whole lines in issue
 order, so the ring needs no index in the command. A squashed WRITE or FILL
 leaves its line in place, and its replay finds it at the head again. Each line
