@@ -128,9 +128,10 @@ Bank floorplan
 --------------
 
 The bank is 236.52 x 126.36 um. Its height is that of the data SRAM (84 um)
-and a logic strip of about 40 um. Its width gives 52% utilization at the
-floorplan, counted as macros and cells of the scan netlist over the core, and
-53% after placement. The core stops 0.216 um short of the west edge and 0.54
+and a logic strip of about 40 um. Its width was set for 52% utilization at
+the floorplan, counted as macros and cells of the scan netlist over the core.
+With the six-beat write buffer the bank reads 53.8% after global placement,
+within the floorplan check's 3 points of 52%. The core stops 0.216 um short of the west edge and 0.54
 um short of the east edge, the pin edge. The 0.54 um holds the pins' depth of
 0.24 um and more than the deck's spacing, so that the top's wires into the M6
 pins never run beside the end of a bank strap. The floorplan is drawn for the

@@ -5,7 +5,7 @@ Specification
 128 KB in four banks and protects every dirty line with a per-group XOR held
 in a central store, so that a parity error in a dirty line is corrected
 without loss. The processor carries 64 slices, 8 MB in all. The block is
-built in ASAP7 for a core clock of 1.125 GHz (889 ps), with about 126,000
+built in ASAP7 for a core clock of 1.125 GHz (889 ps), with about 129,000
 cells after synthesis and 42 SRAMs.
 
 The ports, the request and response formats and the register ring are given
@@ -21,8 +21,7 @@ sets. ``line[8]`` selects the set and ``line[7:0]`` the SRAM row. Each set has
 four 256x128 data SRAMs, each holding 128 bits of the line, and one 256x32
 parity SRAM with an even-parity bit for every 16 data bits. A bank also holds
 a 512-bit dirty vector, a 512-bit poison vector, a write buffer of
-``WB_BEATS`` beats (4, set from the trial synthesis, see below), the delta
-register and the parity check.
+``WB_BEATS`` beats (6, three lines), the delta register and the parity check.
 
 A group is the 32 lines of a bank that share ``line[8:5]``, so a bank has 16
 groups and the slice 64. The store holds one 512-bit word per group, addressed
@@ -78,11 +77,12 @@ Size
 ----
 
 The size was first estimated at 22,000 cells per bank and 16,000 in the top's
-own logic. The plan was corrected from the trial synthesis, with the write
-buffer at four beats and nothing padded or cut, to about 25,300 cells per bank
-and 24,700 at the top. The flow's synthesis of the RTL at commit 31a5976 gives
-25,270 cells in a bank and 24,683 in the top's own logic, SRAMs aside, so the
-slice holds about 126,000 cells after synthesis. The mesh lane's port buffers
+own logic. The plan was corrected from the trial synthesis, with nothing
+padded or cut, to about 25,300 cells per bank and 24,700 at the top, and the
+six-beat write buffer adds about 800 cells to each bank. The flow's synthesis
+of the RTL at commit facf99a gives 26,061 cells in a bank, 3,993 of them
+flops, and 24,697 in the top's own logic, SRAMs aside, so the slice holds
+about 129,000 cells after synthesis. The mesh lane's port buffers
 and repeaters will add about 1,700 cells at the top after placement.
 
 The table below shows where the top's cells go. The flow's synthesis flattens
@@ -168,16 +168,17 @@ controls of both macros). A 16 um channel holds 444 M3 and 333 M5 tracks,
 about 580 after 25% derating.
 
 The outline is 29,887 um2, of which the macros take 11,938 um2 (40%). Of the
-planned 25,300 cells (section Size), about 3,500 scan flops at 0.36 um2
-(SDFHx1 is 1.35 x 0.27 um) and 21,800 other cells at about 0.10 um2 add about
-3,400 um2, so cells and macros fill about 51% of the outline. Counted on the
-scan netlist over the core, the bank starts at 52%, the starting utilization
-(Implementation flow chapter, section Bank floorplan).
+26,061 cells of a bank (section Size), 3,993 scan flops at 0.36 um2
+(SDFHx1 is 1.35 x 0.27 um) and 22,068 other cells at about 0.10 um2 add about
+3,650 um2, so cells and macros fill about 52% of the outline. Counted on the
+placed scan netlist over the core, the bank starts at 53.8%, against the
+planned 52% (Implementation flow chapter, section Bank floorplan).
 
-The trial synthesis of the bank gave 25,428 cells with a six-beat write
-buffer and 24,921 with four beats (run record Trial synthesis of the bank),
-so the buffer holds four beats, the depth nearest the first estimate of 22,000
-cells. The planned size was corrected from this trial (section Size).
+The write buffer holds six beats, because a bank that takes a WRITE every two
+cycles holds three lines between the decision in D and the decision in D+6
+(Microarchitecture chapter, section Dispatch). The trial synthesis of the bank
+gave 25,428 cells with six beats and 24,921 with four (run record Trial
+synthesis of the bank).
 
 The banks are placed with their bus corners at the die centre.
 
@@ -492,11 +493,16 @@ Run                  Drives and checks
                      ahead of requests. Prints ``FIGURE cycles_per_line_in`` and
                      ``FIGURE cycles_per_line_out`` (limit 2.0 each) and gives the
                      activity for power
+``test=one_bank``    WRITE and READ alternation with every WRITE to one bank (sets
+                     alternating) and then to random banks, READs to the others and
+                     data ahead. Fails unless both give 2.00 cycles per line with
+                     every READ at six cycles
 ``test=random``      random requests, beats before, with and after their requests,
                      and ``rd_ready`` stalls
 ``test=collide``     requests that meet on one line, group, bank and set, store slot
                      and return path, with the outcomes and latencies of the
-                     Interface chapter
+                     Interface chapter, and four WRITEs to one bank two cycles
+                     apart, whose third issues in D1+4 and fourth in D1+6
 ``test=errors``      injected parity and data flips on clean lines, REFETCH,
                      counters, log and the INJECT register
 ``test=rebuild``     errors on dirty lines with requests behind them, rebuild,
@@ -517,7 +523,7 @@ Release 1.1 (the error log ECO) has its own copy of the bench and model,
 made by ``eco/bench.patch`` in ``build/llc_data_eco/src``. The model keeps the
 set of values that LOG may hold, since a rebuild can reorder the events of
 different banks, and accepts any poisoned line of a group for an
-UNCORRECTABLE event. Two runs are added to the ten above.
+UNCORRECTABLE event. Two runs are added to the ten of the release 1.0 bench.
 
 =====================  ==============================================================
 Run                    Drives and checks
