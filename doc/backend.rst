@@ -246,7 +246,11 @@ Error log ECO
 
 Release 1.1 changes the error log (Interface chapter, section Error log) on
 the routed and signed-off v1.0 top, which stays buildable as it is: the
-frozen RTL, constraints and stage scripts are not touched. ``eco/rtl.patch``
+frozen RTL, constraints and stage scripts are not touched. The ECO runs at
+commit 68d5fe1, whose ``mk/eco.mk`` holds the targets below. From facf99a on,
+the RTL has the three-line write buffer and the layout is built anew, so the
+ECO is outside this tree's build, sign-off and CI, and its make file is kept
+as ``eco/eco.mk``. ``eco/rtl.patch``
 and the bench's patch are applied to a copy of the sources in
 ``build/llc_data_eco/src`` (``make eco-src``), which the ECO's sign-off
 configuration (``signoff/llc_data_eco.toml``) and its synthesis read. That
@@ -331,7 +335,7 @@ The top's finishing stage then fills the rows and writes the GDS, netlist
 and parasitics in ``build/llc_data_eco``, and the view stage writes its views.
 
 ==================================  ==============================================
-Target                              Runs
+Target at 68d5fe1                   Runs
 ==================================  ==============================================
 ``make llc_data_eco-route``         the ECO stage on the top's final database
 ``make llc_data_eco-final``         and the finishing stage

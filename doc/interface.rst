@@ -258,8 +258,9 @@ set. Kind 0 is CLEAN, 1 CORRECTED, 2 UNCORRECTABLE and 3 FATAL. Counters, the
 log and the armed flag live on ``clk`` and are copied to the ring side
 continuously, so a read never waits for the core and returns a value at most
 24 ``ring_clk`` cycles old. Counters and log are cleared by a core reset.
-The log is described below for release 1.1; release 1.0 differs where its
-subsection says.
+The log is described below for release 1.1, the error log ECO of the release
+1.0 layout. The RTL and layout of the three-line write buffer keep release
+1.0's log, which differs where its subsection says.
 
 Error log
 ~~~~~~~~~
@@ -344,11 +345,12 @@ ring enters reset. That clear uses the value written with it, since
 the written value is not changed by the reset. Counters, the armed flag and
 CONTROL behave on each reset as described under Resets.
 
-*Release 1.0.* LOG was read-only and ignored writes. It held the most recent
-event: in each cycle with events it took the lowest bank's event whatever the
-kinds, and replaced what it held, so a FATAL or UNCORRECTABLE event was
-overwritten by any later event, a CLEAN refetch included. Bit 9 read 0, and
-the log was cleared only by a core reset.
+*Release 1.0 log.* In release 1.0, and in the RTL of the three-line write
+buffer, LOG is read-only and ignores writes. It holds the most recent event:
+in each cycle with events it takes the lowest bank's event whatever the
+kinds, and replaces what it holds, so a FATAL or UNCORRECTABLE event is
+overwritten by any later event, a CLEAN refetch included. Bit 9 reads 0, and
+the log is cleared only by a core reset.
 
 Mesh lane
 ---------
