@@ -558,10 +558,11 @@ in the empty beat slots of a READ or EVICT squashed by a rebuild, so the check
 rests from the request that starts a rebuild until its bank answers that
 request or a later one, and while the core is in reset.
 
-Three drawn mutants survive every run: two of the draw at ``llc_bank`` and
-one of the control draw at ``llc_data``. None can change what the ports show
-in the bench's two-state simulation. Each is argued from the RTL, the second
-with a small simulation probe as well; none has a proof:
+Two drawn mutants survive every run: one of the draw at ``llc_bank`` (29 of
+30 caught, and 20 of 20 of its control draw) and one of the control draw at
+``llc_data`` (19 of 20, and 30 of 30 of its full draw), in the CI run of
+796684e. Neither can change what the ports show in the bench's two-state
+simulation. Each is argued from the RTL; neither has a proof:
 
 ========================================  ==========================================
 Mutant                                    Why no run sees it
@@ -574,17 +575,6 @@ write data)                               the same column (eight chunks a column
                                           ``err_*`` are the same; each write
                                           rewrites the whole line and its parity,
                                           so a line holds at most one flip
-``head_pointer + 1`` bit 1 inverted       the bank's buffer has two line slots, so
-(bank write buffer)                       the mutant counts 0, 3, 2, 1 where the
-                                          design counts 0, 1, 0, 1: bit 0 is the
-                                          same, and Verilator's part select
-                                          ``lines[512*head_pointer +: 512]`` past
-                                          the vector's end wraps to the slot that
-                                          bit 0 names (a 4-line probe gave slot 1
-                                          for pointer 3 under Verilator and X under
-                                          Icarus); in four-state simulation the
-                                          mutant writes X into the array, but the
-                                          mutant runs are two-state
 ``state == STATE_CORRECT`` stuck at 1 in  a rebuild beat reaches a bank only as the
 ``beat_low_load`` (bank control, at       store's answer to that bank's own
 ``llc_data``)                             REBUILD_SEND, whose gate stage has already
@@ -593,7 +583,7 @@ write data)                               the same column (eight chunks a column
                                           the term is true whenever beat 0 arrives
 ========================================  ==========================================
 
-For the third, the protocol half is checked: the message model's rule "bank
+For the second, the protocol half is checked: the message model's rule "bank
 takes corrected line" asserts that the corrected line reaches a bank only in
 mode SENT, after that bank's REBUILD_SEND, and ``make model`` at 3ee726f
 explored its 2,196,793 states without an error. That the RTL's
