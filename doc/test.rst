@@ -43,14 +43,13 @@ placement then legalizes the new buffers.
 =====  ======  ========  ==================================================
 Chain  Flops   Clock     Contents
 =====  ======  ========  ==================================================
-0-7    435     ``clk``   ``llc_bank``, one band each, 436 on the top band
+0-7    499     ``clk``   ``llc_bank``, one band each, 500 on chain 6
 =====  ======  ========  ==================================================
 
-The bank holds 3,481 flops. Its scan ports lie on the east edge, so the bands
+The bank holds 3,993 flops. Its scan ports lie on the east edge, so the bands
 run east to west. The chain report gives for each chain its length, clock,
 estimated wire length (Manhattan, between cell centres) and first and last
-flop. On the placed bank each chain has 0.9 to 3.3 mm
-of wire, against 0.9 to 1.1 mm before the chains were grouped by gate.
+flop. On the placed bank each chain has 1.0 to 3.9 mm of wire.
 
 At the top, chains 0 to 7 are already wired through the four banks in the
 RTL (``scan_in[k]`` into ``u_bank0``, through ``u_bank1`` and ``u_bank2``, out of
@@ -64,14 +63,16 @@ On the placed top the chains are:
 =====  ======  ============  ===========================================
 Chain  Length  Clock         Flops
 =====  ======  ============  ===========================================
-0-7    1,740   ``clk``       bank chain k of ``u_bank0`` to ``u_bank3``
-                             (1,744 on chain 6)
-8-10   2,295   ``clk``       the top's core domain, 13 to 19 mm of wire
-11     169     ``ring_clk``  the ring domain, 694 um of wire
+0-7    1,996   ``clk``       bank chain k of ``u_bank0`` to ``u_bank3``
+                             (2,000 on chain 6)
+8-10   2,295   ``clk``       the top's core domain, 15 to 16 mm of wire
+11     169     ``ring_clk``  the ring domain, 663 um of wire
 =====  ======  ============  ===========================================
 
-A flush through all twelve chains (20,978 flops) passed there, and one
-through the bank's eight chains (3,481 flops).
+The chains hold 23,026 flops in all. A flush through the bank's eight chains
+(3,993 flops) passed on the placed bank in CI (796684e). The flush of the
+top's twelve chains runs on its final netlist, which this layout has not
+reached yet; on release 1.0's (20,978 flops) it passed.
 
 Shift simulation
 ----------------
