@@ -70,6 +70,12 @@ llc_data-eco               trial         (b)      +131.3              +12.9     
 llc_data-eco               ECO, final    (b)      +9.4      0         +6.2       0         0                  212 cells added, route 1 h 33 min
 llc_data-eco               ECO, final    (b)      +9.5      0         +4.3       0         0                  fbbbd2f, 221 cells added, flat skew 30.2 ps
 llc_data-eco               ECO, final    (b)      +9.5      0         +6.6       0         0                  306c534, clock slew 53.4 ps, 562 rerouted
+write-buffer               bank groute   facf99a  -2.3      -4.2      +10.1      0                            26,061 cells synthesized
+write-buffer               top groute    facf99a  -32.6     -831.5    +10.1      0                            mesh_in and return worst
+write-buffer               bank droute   facf99a  -18.4     -218.9    -5.1       0         0                  55 min
+write-buffer               top droute    facf99a  -38.9     -565.2    -8.3       0         0                  1 h 27 min, 27.2 GB
+write-buffer               bank ECO 1-3  facf99a  -31.7     -31.7     +6.0       0         0                  SRAM leaves split for slew
+write-buffer               bank final    facf99a  +8.2      0         +8.9       0         0                  sign-off FAIL: SRAM root slew
 =========================  ============  =======  ========  ========  =========  ========  =====  ==========  =================================
 
 (a) 81538ef or 033de8d, see the record.

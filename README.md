@@ -22,71 +22,55 @@ their repeater bays, between the banks and along the north and south edges.
 
 ## State
 
-**`llc_bank` is signed off: SIGNOFF PASS. `llc_data` is signed off:
-SIGNOFF PASS.** Release `v1.0` is tagged. Both verdicts, the project's own
-checks and flat timing (port-register skew 29.2 ps against 30 ps) come from
-the release run of runs/release.rst: one uninterrupted `make -k -j 3
-signoff` and `make handoff` of 3ee726f from an empty `build/`, 3 h 15 min
-in all. The tag is on the commit that records that run, which differs from
-3ee726f only in runs/, doc/specification.rst and this README. Commit
-683929e, after the tag, shares the block clock stages' opening in
-flow/block_clock.tcl; on the release run's databases its four changed
-stages gave the same databases byte for byte and no later stage ran again
-(runs/release.rst, section After the tag). Figures
-marked SRAM-based rest on the SRAMs' typical-only views and are estimates.
+**The RTL has a three-line write buffer since facf99a, and its new layout
+is not yet signed off.** Release 1.0 held two lines in each bank's write
+buffer and freed a line only for the decision in D+7, so WRITEs to one bank
+ran at 3.5 cycles a line. The RTL now sets `WB_BEATS` to 6 once for both
+levels (rtl/common/llc_config.vh) and frees a line for the decision in
+D+6. The bench's run `one_bank` gives 2.00 cycles a line with every READ
+at six cycles, both with every WRITE to one bank and with random banks, and
+the RTL of 68d5fe1 fails it (3.499 and 2.305 cycles a line). Flat timing
+now gives the banks' SRAMs their 10% derate too. `.ci/run` on a clean
+clone of 796684e passed in 21 min 22 s. One `make -k -j 3 signoff` from an
+empty `build/` at 7d36b53 (runs/write-buffer.rst) laid out the bank to
+its final database (setup +8.2 ps, hold +8.9 ps) and ran its sign-off:
+SIGNOFF FAIL, with 27 checks passed (slack, clocks, DRC, LVS, drop, bench,
+coverage and mutants among them). Ten clock-buffer inputs on the SRAM clock
+root's net read up to 365.9 ps against the 320 ps Liberty limit, because
+the first ECO round split each SRAM pair's clock leaf for slew and so
+doubled that long net's loads, and the record check fails because the
+figures moved with the design. Both stand in signoff/pending. The run was
+stopped while the top's ECO round ran. The top's detailed route read
+setup -38.9 ps and hold -8.3 ps (release 1.0's read -29.7 ps and -9.4 ps
+there, and its ECO round and flavour swap closed them).
+The top's ECO round, its final database, its sign-off run, flat timing with
+the derate (and that check's new bad case), the budgets, the bus table and
+the hand-off views of this layout have not run yet, so no figure below
+comes from them.
 
-**Release 1.1 (error log ECO) is in progress and not signed off.** It
-changes LOG to keep the most severe event since it was last cleared, adds an
-overflow bit and a clear that compares the value software read (Interface
-chapter, section Error log), as an ECO on the routed v1.0 top: `eco/rtl.patch`
-and `eco/bench.patch` on a copy of the frozen sources, the hand netlist
-`eco/log_cells.v` merged by `flow/eco_log.tcl`, and the configuration
-`signoff/llc_data_eco.toml`. What has run is in runs/llc_data-eco.rst.
-The bench, coverage and mutants of the patched copy pass, and so does the
-reset check on it. The ECO stage of 306c534 ran on the v1.0 final database:
-221 cells added (one of them a read-net buffer, ten by repair), 99 removed,
-355 nets routed with no marker, in 68 minutes. Its new registers are spread
-over five clock leaves, at most five on each, and the untouched nets with a
-non-default rule keep their v1.0 wires. Its final database reads setup
-+9.5 ps and hold +6.6 ps in the flow's report. On it, scan flush (12
-chains, 21,003 flops) and check-targets pass, and the sign-off command's
-clocks (clock slew 53.4 ps against 60; it was 83.2 ps in the run of
-fbbbd2f), frozen and the ECO's goals (221 cells added, none moved, 562 nets
-rerouted against 600) pass. The full `signoff run
-signoff/llc_data_eco.toml -j 10 --record` on it passed 29 checks, drc,
-LVS, equiv, slack, clocks and mutants among them, and ended SIGNOFF FAIL on
-one item alone: the pending row for nets_rerouted, which the run read at
-its start and which no longer fails. The row is gone since 4e8d809, but no
-run has yet given SIGNOFF PASS. It does not pass yet:
+**Release `v1.0` (tag v1.0) is signed off at both levels**, with the
+two-line write buffer: SIGNOFF PASS for `llc_bank` and `llc_data`, the
+project's own checks and flat timing (port-register skew 29.2 ps against
+30 ps) from the release run of runs/release.rst, one uninterrupted `make
+-k -j 3 signoff` and `make handoff` of 3ee726f from an empty `build/`,
+3 h 15 min in all. The table below gives that run's figures unless a row
+says otherwise. Figures marked SRAM-based rest on the SRAMs' typical-only
+views and are estimates. Its flat timing read the bank SRAMs without their
+10% derate, which the flat run of the new layout will include.
 
-- flat port-register skew is 30.2 ps for u_bank0, against 30. The bank's
-  clock path keeps its shapes, but its clock leaf lost 1.8 fF of coupling to
-  two `event_line` nets that the stage routes again whole because new cells
-  read them. Keeping those nets' wires and routing only their new branches
-  was tried in a probe: the router takes a net with wires as routed and
-  leaves the new pin open;
-- ten buses lose more than 2 ps of SS slack (`inj` 10.6 to 13.4 ps,
-  `status` 4.6 to 7.2 ps, `cmd` of u_bank0 3.6 ps, `dl` of u_bank3
-  2.1 ps), and three more than 2 ps of FF slack; for `inj` the cause is new
-  coupling to the same rerouted `event_line` nets, and the `status` buses'
-  nets were routed again for a cause not traced;
-- both stand in signoff/pending with these figures;
-- the stage of 306c534 cleared v1.0's do-not-touch marks on 2,304 cells
-  (the mesh lane's own) and 2,304 nets. The stage script at HEAD puts them
-  back (seen in a trial up to the route), and it routes again only the clock
-  leaves that take new registers (a trial gave the same leaves and anchors),
-  but it has not been run, so the
-  figures above come from a database without the marks, and the next
-  `make` reruns the stage.
+**Release 1.1 (the error log ECO) is not signed off, and is outside this
+tree's build and CI.** It changes LOG on the routed v1.0 top (Interface
+chapter, section Error log) with `eco/rtl.patch`, `eco/bench.patch`,
+`eco/log_cells.v`, `flow/eco_log.tcl` and `signoff/llc_data_eco.toml`, and
+runs at commit 68d5fe1, whose `mk/eco.mk` (kept here as `eco/eco.mk`)
+builds it on v1.0's databases. Its last sign-off run (the stage of 306c534)
+passed 29 checks and ended SIGNOFF FAIL on a stale pending row; flat
+port-register skew read 30.2 ps against 30, and ten buses lost more than
+2 ps of slack (runs/llc_data-eco.rst). The stage at 68d5fe1, which puts
+back v1.0's do-not-touch marks, has not run.
 
-The bus table and budgets in doc/ are those of v1.0. The v1.0 flow, RTL
-and constraints are unchanged, and `make` builds v1.0 as before.
-
-The RTL is frozen at commit 31a5976 (the bank's RTL is unchanged since
-36935e5). The die is 596.106 x 282.69 um and the bank outline 236.52 x
-126.36 um, within the outline goals of the limits. Every figure below comes
-from the release run's databases (3ee726f, whose stage scripts are those
-of 8c4ef29) unless the row says otherwise.
+The die is 596.106 x 282.69 um and the bank outline 236.52 x 126.36 um,
+within the outline goals of the limits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -102,45 +86,51 @@ of 8c4ef29) unless the row says otherwise.
 | Flat timing | met, port-register skew within 30 ps | func setup +4.8 ps, func hold +5.4 ps, shift setup +404.8 ps, shift hold +9.0 ps; skew 29.2 ps | `make flat-timing`, runs/llc_data-closure.rst |
 | Port budgets | one set for all four banks | doc/budgets_flat.inc from the release run's flat run: every bus met | `make budgets` |
 | Read latency | 6 cycles, equal for every bank (7 at most) | 6 cycles on every READ of the workload | bench `test=workload` |
-| Throughput | one line in and one out every 2 cycles | 2.00 and 2.00 cycles per line | bench `test=workload` |
-| Bank cells | about 25,300 | 25,270 after synthesis, 30,694 routed (fill and taps aside) | sign-off run, `make check-targets` |
-| Top cells (own) | about 24,700 | 24,683 after synthesis, 33,242 routed | `make check-targets` |
+| Throughput | one line in and one out every 2 cycles | 2.00 and 2.00 cycles per line; with the three-line buffer (facf99a) also 2.00 with every WRITE to one bank and with random banks, every READ at six cycles | bench `test=workload`, `test=one_bank` |
+| Bank cells | about 25,300, and about 800 more for the six-beat buffer | 25,270 after synthesis, 30,694 routed (fill and taps aside); 26,061 after synthesis at facf99a | sign-off run, `make check-targets`, runs/write-buffer.rst |
+| Top cells (own) | about 24,700 | 24,683 after synthesis, 33,242 routed; 24,697 after synthesis at facf99a | `make check-targets` |
 | SRAMs | 42 | 42 (10 per bank, 2 in the store) | RTL |
-| Bank utilization | 52% at the start | 54.0% routed | `make check-targets` |
+| Bank utilization | 52% at the start | 54.0% routed; 53.8% after global placement at facf99a | `make check-targets`, `make check-floorplan` |
 | SLVT share | at most 25% per level | bank 10.74%, top 5.97% | `make check-targets` |
 | Top channels | under 12 um | 1.5, 9.6, 10.2 um; spine 120 um | `make check-targets` |
 | Coverage | 90% of lines and branches | passes at both levels | sign-off runs, CI |
-| Mutants | 26 of 30 and 14 of 20 | both levels pass; three survivors, each argued from the RTL to change no port in two-state simulation, none proved: two at the bank (parity-flip decode, write-buffer head pointer) and one at the top (bank control), listed in the Specification chapter, section Verification | sign-off runs, CI |
+| Mutants | 26 of 30 and 14 of 20 | both levels pass (at facf99a, CI of 796684e: bank 29 of 30 and 20 of 20, top 30 of 30 and 19 of 20); two survivors, each argued from the RTL to change no port in two-state simulation, neither proved: the bank's parity-flip decode and the top's bank control, listed in the Specification chapter, section Verification | sign-off runs, CI |
 | Scan and reset | every chain flushes, no X after reset | every chain of both levels flushes (8 chains of 3,481 flops, 12 of 20,978); the four-state reset check passes | `make own-checks` |
 | Bus table | generated | doc/bus_table.rst, from the routed top and the flat run | `make bus-table` |
 
 The records are at the end of runs/llc_bank-closure.rst and
-runs/llc_data-closure.rst, and every run is a row of runs/runs.rst.
+runs/llc_data-closure.rst, the new layout's in runs/write-buffer.rst, and
+every run is a row of runs/runs.rst.
 
-Closed: both levels at SIGNOFF PASS in one uninterrupted release run from
-an empty `build/`, with the hand-off views of both levels; flat
+Closed: both levels of v1.0 at SIGNOFF PASS in one uninterrupted release run
+from an empty `build/`, with the hand-off views of both levels; flat
 port-register skew (71.3 to 29.2 ps) by aligning the banks again until none changes,
 against the top registers that exchange data with each bank, by counting
 the banks' delay buffers again on the routed wires and by choosing the
 flavours of each bank's own clock buffers; the top's global route after
 timing repair (a full reroute when the incremental one stops on GRT-0116);
-a bad case for flat timing's mesh channel guard, which fails as it must.
+a bad case for flat timing's mesh channel guard, which fails as it must;
+the write buffer's release and depth in the RTL, with the bench runs that
+show them (`one_bank`, and four WRITEs to one bank in `collide`).
 
 Open:
-- Release 1.1:
-  - the misses above, after three attempts (the read buffer, the wires of
-    the ruled nets, and the probe of kept wires);
-  - the ECO stage with the do-not-touch marks put back, its sign-off run
-    and its views;
-  - bus table and budgets in doc/ from a passing ECO database;
-  - the tag v1.1.
-
-  The v1.0 top's sign-off run on the rebuilt database was stopped for
-  memory in an earlier session. Its final database reads the release
-  figures (setup +10.3 ps, hold +6.8 ps).
-- Flat skew has 0.8 ps of margin. Each bank's own port registers spread from
-  29 ps before to 27 ps after their mean (write buffer slot 0 early, delta
-  high half late), and bringing that in has not been tried.
+- The bank's SRAM clock root: its net spans the bank's height and width and
+  already read 277 to 312 ps of slew against 320 with five loads; the ECO
+  round's slew split must not add loads there, and the root wants a
+  repeater near the SRAM row. Not yet changed in the flow, since it needs
+  the bank's rounds to run again.
+- The layout of the three-line write buffer: the top's ECO round and final
+  database, the sign-off runs, flat timing with the SRAM derate and the bad
+  case of its new check (`flat_timing_sram_derate`, not yet run, since it
+  needs both routed levels), scan flush and check-targets on it, the bus
+  table and budgets in doc/ (still v1.0's), and the hand-off views. Every
+  stage of its run took about twice the release run's time on this machine.
+- Release 1.1: its ECO stage with the do-not-touch marks, a sign-off run
+  that passes, its views and the tag v1.1; it runs only on v1.0's
+  databases, at 68d5fe1.
+- Flat skew has 0.8 ps of margin in v1.0. Each bank's own port registers
+  spread from 29 ps before to 27 ps after their mean (write buffer slot 0
+  early, delta high half late), and bringing that in has not been tried.
 - Known weaknesses: each full reroute of an ECO round moves paths by 10 to
   30 ps, so the rounds do not converge and the last misses are closed by
   the flavour swap; the eco.tcl delay-buffer loop repeats `move_sinks` of
@@ -148,23 +138,27 @@ Open:
   horizontal M6 straps; the bank's global route database is not the same
   byte for byte from run to run (its DEF and route guides are, and so are
   the figures and every later bank database); the mesh channels' bit
-  ranges are written in three places; the three surviving mutants are
-  argued, not proved (Specification chapter, section Verification).
+  ranges are written in three places; the two surviving mutants are
+  argued, not proved (Specification chapter, section Verification); the
+  one_bank and collide runs read each WRITE's issue cycle from the READ
+  behind it, not from the bank's command port, which the bench may not
+  reference; the flat derate check compares SRAM masters with the
+  constraint files' lists, not the derate that OpenSTA applies.
 
 ## Tools
 
 The project needs the sign-off command `signoff` (only its SIGNOFF PASS is
 signed off), OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout and the ASAP7
 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`, read in
-place. `make model` also needs Debian's rumur, and the release 1.1 copy
-needs `patch`.
+place. `make model` also needs Debian's rumur. The release 1.1 ECO, at
+68d5fe1, also needs `patch`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the continuous-integration test: `make -j 3 test` |
-| `make test` | bench, coverage and mutants at both levels and on the release 1.1 copy, the bank through global placement with its checks, the floorplan check and its bad cases, the early sign-off of both levels, and the four-state reset check, the bank's scan flush, the bench's write buffer depth check, the hand-off packager and the budget generator, each with its bad case |
+| `make test` | bench, coverage and mutants at both levels, the bank through global placement with its checks, the floorplan check and its bad cases, the early sign-off of both levels, and the four-state reset check, the bank's scan flush, the bench's write buffer depth check, the hand-off packager and the budget generator, each with its bad case |
 | `make model` | the two Murphi models (not in CI) |
 | `make llc_bank-views` | the bank from RTL to GDS and its views (about 35 minutes to detailed route on this machine, then three ECO rounds of about 25 minutes and the flavour swap) |
 | `make llc_data-final llc_data-views` | the top to GDS and its views (about 55 minutes to detailed route, 34 minutes of it in detailed routing, then one ECO round of about 40 minutes and the flavour swap), with the bank's abstract at its clock tree for the stages up to routing and the routed bank's views for the ECO, GDS and views |
@@ -172,11 +166,13 @@ needs `patch`.
 | `make bumps` | the top's supply sources at its bumps (signoff/llc_data.bumps.toml) from its grid |
 | `make -k signoff` | both levels to GDS, the sign-off command at each, and the project's own checks |
 | `make flat-timing`, `make budgets`, `make bus-table`, `make check-targets` | flat timing of the slice, the measured port budgets, the bus table, the SLVT, utilization and channel targets |
-| `make handoff` | the hand-off views of both levels and of the release 1.1 ECO (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) with a manifest naming the commit (and the ECO), under build/handoff, after `make signoff`; it builds the views first |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) with a manifest naming the commit, under build/handoff, after `make signoff`; it builds the views first |
 | `make scan-flush-llc_data`, `make reset-x` | the scan flush and the four-state reset check |
-| `make eco-src` | the release 1.1 copy of RTL, model and bench, patched, in build/llc_data_eco/src |
-| `make llc_data_eco-final llc_data_eco-views` | the error log ECO on the v1.0 top's final database, its GDS and views |
-| `make signoff-llc_data_eco own-checks-eco` | the sign-off command on the ECO, and scan flush, reset check, flat timing with bus table and budgets, and check-targets on it (part of `make signoff`) |
+
+The release 1.1 ECO's targets (`eco-src`, `llc_data_eco-final`,
+`llc_data_eco-views`, `signoff-llc_data_eco`, `own-checks-eco`) are those
+of commit 68d5fe1, where `make signoff` builds v1.0 and the ECO; in this
+tree their make file is `eco/eco.mk`, which make does not read.
 
 `build/` holds every result and is rebuilt from the committed files; make
 reruns a stage only when the content of its inputs changes.
