@@ -120,10 +120,19 @@ foreach name {sram_cells bank_sram_cells} {
         lappend derated [get_name $cell]
     }
 }
-set srams [lsort -unique [lmap cell [get_cells -hierarchical * -filter "ref_name =~ fakeram*"] { get_property $cell ref_name }]]
-set underated [lmap master $srams { expr {$master in $derated ? [continue] : $master} }]
-puts "srams: [llength [get_cells -hierarchical * -filter "ref_name =~ fakeram*"]] instances of [join $srams {, }], derated: [join [lsort -unique $derated] {, }]"
-if {[llength $srams] == 0 || [llength $underated]} {
+set sram_instances [get_cells -hierarchical * -filter "ref_name =~ fakeram*"]
+set srams [lsort -unique [lmap cell $sram_instances { get_property $cell ref_name }]]
+puts "srams: [llength $sram_instances] instances of [join $srams {, }], derated: [join [lsort -unique $derated] {, }]"
+if {[llength $srams] == 0} {
+    fail "the flat netlist has no SRAM instance"
+}
+set underated {}
+foreach master $srams {
+    if {$master ni $derated} {
+        lappend underated $master
+    }
+}
+if {[llength $underated]} {
     fail "SRAM masters without the 10% derate: [join $underated {, }]"
 }
 
