@@ -80,10 +80,11 @@ llc_data_LATE_ENV := BANK_VIEWS=build/llc_bank/views
 # round, which routes the changed clock nets with the rest.
 eco_LOADER := flow/eco_common.tcl
 eco_vt_LOADER := flow/eco_common.tcl
+clock_repeater_LOADER := flow/eco_common.tcl
 block_delays_DEPS := flow/block_clock.tcl
 clock_align_DEPS := flow/block_clock.tcl
-$(eval $(call backend_block,llc_bank,build/llc_bank/8_stitch.odb,,,11_droute:11_eco 11_eco:11_eco2 11_eco2:11_eco3 11_eco3:11_eco4:eco_vt))
-$(eval $(call backend_block,llc_data,build/llc_data/8_stitch.odb,$(LLC_BANK_ABSTRACT),$(LLC_BANK_TIMING),11_droute:11_blocks:block_delays 11_blocks:11_eco 11_eco:11_align:clock_align 11_align:11_eco2:eco_vt))
+$(eval $(call backend_block,llc_bank,build/llc_bank/8_stitch.odb,,,11_droute:11_eco 11_eco:11_eco2 11_eco2:11_eco3 11_eco3:11_repeat:clock_repeater 11_repeat:11_eco4:eco_vt))
+$(eval $(call backend_block,llc_data,build/llc_data/8_stitch.odb,$(LLC_BANK_ABSTRACT),$(LLC_BANK_TIMING),11_droute:11_blocks:block_delays 11_blocks:11_eco 11_eco:11_repeat:clock_repeater 11_repeat:11_align:clock_align 11_align:11_eco2:eco_vt))
 
 # supply sources of the top at its bumps, for the sign-off command
 .PHONY: bumps
