@@ -17,28 +17,32 @@ summary) are procedures in ``flow/backend.tcl``.
 Stages
 ------
 
-=====  ====================  ==================  ========================================================
-Stage  Script                Output              Work
-=====  ====================  ==================  ========================================================
-9      ``cts.tcl``           ``9_cts.odb``       register tree, clock gates, SRAM branch, constraints
-                                                 again, setup and hold repair, detailed placement
-10     ``groute.tcl``        ``10_groute.odb``   pin access, global route, electrical, setup and hold
-                                                 repair on the routed wires, incremental route
-11     ``droute.tcl``        ``11_droute.odb``   detailed route on eight threads, extraction
-11     ``block_delays.tcl``  ``11_blocks.odb``   the top only, each bank's delay buffers counted again
-                                                 on the extracted wires, incremental global route
-11     ``eco.tcl``           ``11_eco.odb``      repair on the extracted wires, detailed route of the
-                                                 changed nets, extraction
-11     ``eco.tcl``           ``11_eco2.odb``,    the bank only, further rounds, each on the extracted
-                             ``11_eco3.odb``     wires of the round before
-11     ``clock_align.tcl``   ``11_align.odb``    the top only, flavours of each bank's own clock
-                                                 buffers on the extracted wires, no reroute
-11     ``eco_vt.tcl``        ``11_eco4.odb``     flavour swaps on the routed database (the top's is
-                             (top ``11_eco2``)   ``11_eco2.odb``), no reroute, extraction
-12     ``finish.tcl``        ``12_final.odb``    fill, netlist, DEF, extraction, SPEF, SDC, picture, GDS
--      ``views.tcl``         ``views/``          abstract LEF, one Liberty model per corner, the port
-                                                 registers' clock latency
-=====  ====================  ==================  ========================================================
+=====  ========================  ==================  ========================================================
+Stage  Script                    Output              Work
+=====  ========================  ==================  ========================================================
+9      ``cts.tcl``               ``9_cts.odb``       register tree, clock gates, SRAM branch, constraints
+                                                     again, setup and hold repair, detailed placement
+10     ``groute.tcl``            ``10_groute.odb``   pin access, global route, electrical, setup and hold
+                                                     repair on the routed wires, incremental route
+11     ``droute.tcl``            ``11_droute.odb``   detailed route on eight threads, extraction
+11     ``block_delays.tcl``      ``11_blocks.odb``   the top only, each bank's delay buffers counted again
+                                                     on the extracted wires, incremental global route
+11     ``eco.tcl``               ``11_eco.odb``      repair on the extracted wires, detailed route of the
+                                                     changed nets, extraction
+11     ``eco.tcl``               ``11_eco2.odb``,    the bank only, further rounds, each on the extracted
+                                 ``11_eco3.odb``     wires of the round before
+11     ``clock_repeater.tcl``    ``11_repeat.odb``   a repeater on each clock net whose loads read over
+                                                     256 ps of slew, delay buffers in front of it, full
+                                                     detailed route, extraction; without such a net the
+                                                     database and wires stay as they are
+11     ``clock_align.tcl``       ``11_align.odb``    the top only, flavours of each bank's own clock
+                                                     buffers on the extracted wires, no reroute
+11     ``eco_vt.tcl``            ``11_eco4.odb``     flavour swaps on the routed database (the top's is
+                                 (top ``11_eco2``)   ``11_eco2.odb``), no reroute, extraction
+12     ``finish.tcl``            ``12_final.odb``    fill, netlist, DEF, extraction, SPEF, SDC, picture, GDS
+-      ``views.tcl``             ``views/``          abstract LEF, one Liberty model per corner, the port
+                                                     registers' clock latency
+=====  ========================  ==================  ========================================================
 
 Each stage writes its figures to ``reports/STAGE.txt``: setup WNS and TNS at
 SS, hold WNS at FF and the instance count, and after routing the router's
@@ -226,6 +230,25 @@ moves the pin by about +9 ps (RVT) or -5 ps (SLVT) against LVT. The wires
 stay as routed, so the parasitics carry over. The bank's earliest, mean and
 latest port register come from its views (``llc_bank_clock.txt``). Each
 bank's figures before and after stand in ``reports/clock_align_11_align.txt``.
+
+After the last round, ``clock_repeater.tcl`` gives a repeater to each clock
+net whose slowest load reads more than 256 ps of slew at SS (the Liberty
+limit of 320 ps less 20%). The bank's SRAM branch root sits beside the
+registers whose tree it taps, so its net runs about 100 um north and 200 um
+across the SRAM row to the pairs' buffers. Routed, its five loads read 277
+to 312 ps, and once the first round had split each pair's leaf for the SRAM
+pins' clock slew, its ten loads read up to 372 ps. The repeater stands at the
+centre of the net's loads and takes them all. Because it shortens the wire's
+delay by more than it adds, delay buffers go in front of it, one at a time,
+each the first of BUFx12, BUFx6f, BUFx4f and BUFx2 that keeps the mean clock
+arrival at the pins the loads drive no more than 2 ps later than before.
+Both means are read on placement estimates, since the new nets have no
+extracted wires yet. Only the new cells are legalised, and every signal net
+is routed again, as in a round: routing only the two changed nets, the
+router stopped on a write-buffer scan-in pin without an access point
+(DRT-1231) on a net that had not been touched. The stage's choices stand in
+``reports/clock_repeaters_11_repeat.txt``, and the SRAMs' clock arrival and
+slack before and after in ``reports/sram_clock_11_repeat*.txt``.
 
 The last stage of each level, ``eco_vt.tcl``, mends what the rounds leave
 without touching a wire. A cell and its twins in the other flavours share

@@ -70,9 +70,11 @@ Chain  Length  Clock         Flops
 =====  ======  ============  ===========================================
 
 The chains hold 23,026 flops in all. A flush through the bank's eight chains
-(3,993 flops) passed on the placed bank in CI (796684e). The flush of the
-top's twelve chains runs on its final netlist, which this layout has not
-reached yet; on release 1.0's (20,978 flops) it passed.
+(3,993 flops) passed on the placed bank in CI (796684e). ``make
+scan-flush-llc_data`` at e11aa3d, on the stitched netlists of both levels
+(run record Layout of the three-line write buffer), passed through all
+twelve chains of the top, as ``make scan-flush-llc_bank`` did through the
+bank's eight.
 
 Shift simulation
 ----------------

@@ -1,20 +1,26 @@
 name,figure,value
 llc_bank,bench_cycles_per_line_in,2
 llc_bank,bench_cycles_per_line_out,2
+llc_bank,bench_one_bank_cycles_per_line_in,2
+llc_bank,bench_one_bank_cycles_per_line_out,2
+llc_bank,bench_one_bank_late_reads,0
+llc_bank,bench_random_bank_cycles_per_line_in,2
+llc_bank,bench_random_bank_cycles_per_line_out,2
+llc_bank,bench_random_bank_late_reads,0
 llc_bank,bench_steady_from_ns,274.368
 llc_bank,bench_steady_to_ns,3472.99
-llc_bank,cell_area_um2,4070.07
+llc_bank,cell_area_um2,4363.56
 llc_bank,core_area_um2,29663.8
 llc_bank,die_area_um2,29886.7
 llc_bank,excepted_endpoints,0
 llc_bank,exceptions,2
-llc_bank,hold_slack_ns,0.004814
+llc_bank,hold_slack_ns,0.008865
 llc_bank,period_ns,0.889
-llc_bank,power_mw,82.624
-llc_bank,setup_slack_ns,0.011582
-llc_bank,synth_cells,25270
-llc_bank,timed_endpoints,17396
-llc_bank,wire_length_um,376980
+llc_bank,power_mw,83.0293
+llc_bank,setup_slack_ns,0.012723
+llc_bank,synth_cells,26051
+llc_bank,timed_endpoints,19446
+llc_bank,wire_length_um,396002
 llc_data,bench_cycles_per_line_in,2
 llc_data,bench_cycles_per_line_out,2
 llc_data,bench_steady_from_ns,274.368
