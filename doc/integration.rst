@@ -109,10 +109,10 @@ Clock           Period    Shift mode        Entry and loads
 ``ring_clk`` is asynchronous to ``clk``. Both clocks must run while their
 resets are asserted, because the resets act synchronously inside the block.
 The Liberty view gives the insertion delay from each clock pin. At SS the
-block's port registers are clocked 574.8 ps after ``clk`` on average (late
-arrival over 2,959 registers, written with the views of flow 08565af as
-``llc_data_clock.txt``), and the bank's own port registers 277.6 ps after
-its clock pin. The top's
+block's port registers are clocked 569.1 ps after ``clk`` on average (late
+arrival over 2,959 registers, written with the views of the layout of
+e11aa3d as ``llc_data_clock.txt``), and the bank's own port registers 285.8
+ps after its clock pin. The top's
 tree taps each bank's clock pin so that the bank's port registers are clocked
 at the mean arrival of the top registers that exchange data with that bank.
 
