@@ -6,8 +6,9 @@ partitions and the store SRAMs merged in, to be placed once per slice. It is
 built in ASAP7 for a core clock of 1.125 GHz. The views below are built by
 ``make handoff`` after ``make signoff``, with a manifest naming the commit.
 Those of the signed-off release 1.0 came from its release run (run record
-Release 1.0 run). The layout of the three-line write buffer has not reached
-its views yet (run record Layout of the three-line write buffer). Release
+Release 1.0 run), and those of the three-line write buffer's layout, also
+signed off, from ``make handoff`` at 5126760 (run record Layout of the three-line
+write buffer). Release
 1.1, the error log ECO of the release 1.0 layout, writes the same views
 from its own database under ``build/handoff/llc_data_eco`` at commit
 68d5fe1.

@@ -76,6 +76,10 @@ write-buffer               bank droute   facf99a  -18.4     -218.9    -5.1      
 write-buffer               top droute    facf99a  -38.9     -565.2    -8.3       0         0                  1 h 27 min, 27.2 GB
 write-buffer               bank ECO 1-3  facf99a  -31.7     -31.7     +6.0       0         0                  SRAM leaves split for slew
 write-buffer               bank final    facf99a  +8.2      0         +8.9       0         0                  sign-off FAIL: SRAM root slew
+write-buffer, run 2        bank repeat   facf99a  -59.9     -68.6     +8.9       0         0                  SRAMs clocked 31 ps earlier
+write-buffer, run 2        bank final    facf99a  +12.7     0         +8.9       0         0      4,363.6     bank SIGNOFF PASS
+write-buffer, run 2        top ECO       facf99a  -38.4     -422.0    +2.0       0         0                  137 cells to SLVT after it
+write-buffer, run 2        top final     facf99a  +11.3     0         +5.3       0         0                  top SIGNOFF PASS
 =========================  ============  =======  ========  ========  =========  ========  =====  ==========  =================================
 
 (a) 81538ef or 033de8d, see the record.

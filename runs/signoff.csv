@@ -23,21 +23,27 @@ llc_bank,timed_endpoints,19446
 llc_bank,wire_length_um,396002
 llc_data,bench_cycles_per_line_in,2
 llc_data,bench_cycles_per_line_out,2
+llc_data,bench_one_bank_cycles_per_line_in,2
+llc_data,bench_one_bank_cycles_per_line_out,2
+llc_data,bench_one_bank_late_reads,0
+llc_data,bench_random_bank_cycles_per_line_in,2
+llc_data,bench_random_bank_cycles_per_line_out,2
+llc_data,bench_random_bank_late_reads,0
 llc_data,bench_steady_from_ns,274.368
 llc_data,bench_steady_to_ns,3472.99
-llc_data,cell_area_um2,5274.14
+llc_data,cell_area_um2,5262.74
 llc_data,core_area_um2,168069
 llc_data,die_area_um2,168513
 llc_data,excepted_endpoints,476
 llc_data,exceptions,18
-llc_data,hold_slack_ns,0.006217
+llc_data,hold_slack_ns,0.005306
 llc_data,max_delays_ns,0.889
 llc_data,period_ns,0.889
-llc_data,power_mw,377.902
-llc_data,setup_slack_ns,0.012229
-llc_data,synth_cells,24683
+llc_data,power_mw,379.381
+llc_data,setup_slack_ns,0.011415
+llc_data,synth_cells,24691
 llc_data,timed_endpoints,32852
-llc_data,wire_length_um,772035
+llc_data,wire_length_um,769521
 llc_data_eco,bench_cycles_per_line_in,2
 llc_data_eco,bench_cycles_per_line_out,2
 llc_data_eco,bench_steady_from_ns,274.368

@@ -22,41 +22,37 @@ their repeater bays, between the banks and along the north and south edges.
 
 ## State
 
-**The RTL has a three-line write buffer since facf99a, and its new layout
-is not yet signed off.** Release 1.0 held two lines in each bank's write
-buffer and freed a line only for the decision in D+7, so WRITEs to one bank
-ran at 3.5 cycles a line. The RTL now sets `WB_BEATS` to 6 once for both
-levels (rtl/common/llc_config.vh) and frees a line for the decision in
-D+6. The bench's run `one_bank` gives 2.00 cycles a line with every READ
-at six cycles, both with every WRITE to one bank and with random banks, and
-the RTL of 68d5fe1 fails it (3.499 and 2.305 cycles a line). Flat timing
-now gives the banks' SRAMs their 10% derate too. `.ci/run` on a clean
-clone of 796684e passed in 21 min 22 s. One `make -k -j 3 signoff` from an
-empty `build/` at 7d36b53 (runs/write-buffer.rst) laid out the bank to
-its final database (setup +8.2 ps, hold +8.9 ps) and ran its sign-off:
-SIGNOFF FAIL, with 27 checks passed (slack, clocks, DRC, LVS, drop, bench,
-coverage and mutants among them). Ten clock-buffer inputs on the SRAM clock
-root's net read up to 365.9 ps against the 320 ps Liberty limit, because
-the first ECO round split each SRAM pair's clock leaf for slew and so
-doubled that long net's loads, and the record check fails because the
-figures moved with the design. Both stand in signoff/pending. The run was
-stopped while the top's ECO round ran. The top's detailed route read
-setup -38.9 ps and hold -8.3 ps (release 1.0's read -29.7 ps and -9.4 ps
-there, and its ECO round and flavour swap closed them).
-The top's ECO round, its final database, its sign-off run, flat timing with
-the derate (and that check's new bad case), the budgets, the bus table and
-the hand-off views of this layout have not run yet, so no figure below
-comes from them.
+**The three-line write buffer is laid out and signed off at both levels:
+SIGNOFF PASS for `llc_bank` and SIGNOFF PASS for `llc_data`, with flat
+timing, the project's own checks, the budgets and the bus table from the
+same layout** (runs/write-buffer.rst). Release 1.0 held two lines in each
+bank's write buffer and freed a line only for the decision in D+7, so
+WRITEs to one bank ran at 3.5 cycles a line. The RTL now sets `WB_BEATS` to
+6 once for both levels (rtl/common/llc_config.vh) and frees a line for the
+decision in D+6. The bench's run `one_bank` gives 2.00 cycles a line with
+every READ at six cycles, both with every WRITE to one bank and with random
+banks, and the RTL of 68d5fe1 fails it (3.499 and 2.305 cycles a line).
+
+The layout is that of one `make -k -j 3 signoff` from an empty `build/` at
+7d36b53 up to each level's last ECO round, continued at e11aa3d on the kept
+databases: e11aa3d adds a clock repeater stage after the rounds, and make
+reran only the stages from there on (the bank's repeater, flavour swap,
+GDS and views, then the top's ECO round and every stage after it). It is
+not one uninterrupted run from an empty `build/`; the stage scripts before
+the new stage are the same at both commits. The repeater mends the bank's
+SRAM clock root net, which had read up to 365.9 ps of slew against the 320
+ps Liberty limit. The sign-off runs, flat timing and the own checks ran on
+that layout with the flow and sign-off files of 4927c32; `.ci/run` on a clean clone of 5126760 passed in 21 min 40 s.
+The table below gives these figures unless a row says otherwise. Figures
+that rest on the SRAMs' typical-only views (slack, power, drop, flat
+timing) are estimates.
 
 **Release `v1.0` (tag v1.0) is signed off at both levels**, with the
 two-line write buffer: SIGNOFF PASS for `llc_bank` and `llc_data`, the
-project's own checks and flat timing (port-register skew 29.2 ps against
-30 ps) from the release run of runs/release.rst, one uninterrupted `make
--k -j 3 signoff` and `make handoff` of 3ee726f from an empty `build/`,
-3 h 15 min in all. The table below gives that run's figures unless a row
-says otherwise. Figures marked SRAM-based rest on the SRAMs' typical-only
-views and are estimates. Its flat timing read the bank SRAMs without their
-10% derate, which the flat run of the new layout will include.
+project's own checks and flat timing from the release run of
+runs/release.rst, one uninterrupted `make -k -j 3 signoff` and `make
+handoff` of 3ee726f from an empty `build/`, 3 h 15 min in all. Its flat
+timing read the bank SRAMs without their 10% derate.
 
 **Release 1.1 (the error log ECO) is not signed off, and is outside this
 tree's build and CI.** It changes LOG on the routed v1.0 top (Interface
@@ -74,29 +70,29 @@ within the outline goals of the limits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, bank | setup at SS and hold at FF met, extracted | setup +11.58 ps, hold +4.81 ps, output budgets met | bank SIGNOFF PASS, runs/llc_bank-closure.rst |
+| Core clock, bank | setup at SS and hold at FF met, extracted | setup +12.72 ps, hold +8.87 ps, output budgets met | bank SIGNOFF PASS |
 | Bank layout | legal placement, grid, no marker, open or short, DRC, LVS | all pass | bank SIGNOFF PASS |
-| Bank electrical, clocks | Liberty and SDC limits, port-register skew, clock slew | all pass | bank SIGNOFF PASS |
-| Bank static drop | 0.8% of the 3% share | passes (0.378% VDD, 0.398% VSS before the ECO rounds; the grid is unchanged by them) | bank SIGNOFF PASS, runs/llc_bank-closure.rst |
-| Core clock, top | setup at SS and hold at FF met | setup +10.27 ps, hold +6.79 ps, in both modes | top SIGNOFF PASS, runs/release.rst |
-| Top electrical, clocks | Liberty limits, port-register skew, clock slew | pass: port skew 31.9 ps (at most 44.45), clock slew 54.2 ps at TT (at most 60) | top SIGNOFF PASS |
-| Top layout | no marker, open or short, DRC, LVS | pass: 0 router markers, DRC with no judged marker on 348 of 1,740 windows, LVS | top SIGNOFF PASS |
-| Top static drop | 2.2% | 1.253% worst (8.77 mV) | top SIGNOFF PASS, SRAM-based power |
+| Bank electrical, clocks | Liberty and SDC limits, port-register skew, clock slew | all pass: port skew 29.4 ps, clock slew 34.5 ps | bank SIGNOFF PASS |
+| Bank static drop | 0.8% of the 3% share | 0.399% | bank SIGNOFF PASS |
+| Core clock, top | setup at SS and hold at FF met | setup +11.42 ps, hold +5.31 ps in the functional mode; shift setup +425.6 ps, hold +5.31 ps | top SIGNOFF PASS |
+| Top electrical, clocks | Liberty limits, port-register skew, clock slew | all pass: port skew 14.9 ps at SS (at most 44.45), clock slew 50.6 ps at TT (at most 60) | top SIGNOFF PASS |
+| Top layout | no marker, open or short, DRC, LVS | all pass: 0 router markers, DRC with no judged marker on 348 of 1,740 windows, LVS | top SIGNOFF PASS |
+| Top static drop | 2.2% | 1.266% worst (8.86 mV), SRAM-based power | top SIGNOFF PASS |
 | Levels | the top reads a bank that passes | passes (bank SIGNOFF PASS in the default folder) | top SIGNOFF PASS |
-| Flat timing | met, port-register skew within 30 ps | func setup +4.8 ps, func hold +5.4 ps, shift setup +404.8 ps, shift hold +9.0 ps; skew 29.2 ps | `make flat-timing`, runs/llc_data-closure.rst |
-| Port budgets | one set for all four banks | doc/budgets_flat.inc from the release run's flat run: every bus met | `make budgets` |
+| Flat timing | met, port-register skew within 30 ps, every SRAM with its 10% derate | func setup +10.3 ps, func hold +5.5 ps, shift setup +425.6 ps, shift hold +9.7 ps; skew 28.8 ps (spread of the banks' means 1.4 ps); the derate check's bad case fails as it must | `make flat-timing`, `make flat-timing-bad` |
+| Port budgets | one set for all four banks | doc/budgets_flat.inc from this flat run: every bus met | `make budgets` |
 | Read latency | 6 cycles, equal for every bank (7 at most) | 6 cycles on every READ of the workload | bench `test=workload` |
-| Throughput | one line in and one out every 2 cycles | 2.00 and 2.00 cycles per line; with the three-line buffer (facf99a) also 2.00 with every WRITE to one bank and with random banks, every READ at six cycles | bench `test=workload`, `test=one_bank` |
-| Bank cells | about 25,300, and about 800 more for the six-beat buffer | 25,270 after synthesis, 30,694 routed (fill and taps aside); 26,061 after synthesis at facf99a | sign-off run, `make check-targets`, runs/write-buffer.rst |
-| Top cells (own) | about 24,700 | 24,683 after synthesis, 33,242 routed; 24,697 after synthesis at facf99a | `make check-targets` |
+| Throughput | one line in and one out every 2 cycles | 2.00 and 2.00 cycles per line, also with every WRITE to one bank and with random banks, every READ at six cycles | bench `test=workload`, `test=one_bank` |
+| Bank cells | about 25,300, and about 800 more for the six-beat buffer | 26,051 after synthesis, 32,046 routed (fill and taps aside) | bank sign-off, `make check-targets` |
+| Top cells (own) | about 24,700 | 24,691 after synthesis (sign-off's count), 33,329 routed | `make check-targets` |
 | SRAMs | 42 | 42 (10 per bank, 2 in the store) | RTL |
-| Bank utilization | 52% at the start | 54.0% routed; 53.8% after global placement at facf99a | `make check-targets`, `make check-floorplan` |
-| SLVT share | at most 25% per level | bank 10.74%, top 5.97% | `make check-targets` |
+| Bank utilization | 52% at the start | 53.8% after global placement, 55.4% routed | `make check-floorplan`, bank sign-off |
+| SLVT share | at most 25% per level | bank 9.22%, top 5.82% | `make check-targets` |
 | Top channels | under 12 um | 1.5, 9.6, 10.2 um; spine 120 um | `make check-targets` |
-| Coverage | 90% of lines and branches | passes at both levels | sign-off runs, CI |
-| Mutants | 26 of 30 and 14 of 20 | both levels pass (at facf99a, CI of 796684e: bank 29 of 30 and 20 of 20, top 30 of 30 and 19 of 20); two survivors, each argued from the RTL to change no port in two-state simulation, neither proved: the bank's parity-flip decode and the top's bank control, listed in the Specification chapter, section Verification | sign-off runs, CI |
-| Scan and reset | every chain flushes, no X after reset | every chain of both levels flushes (8 chains of 3,481 flops, 12 of 20,978); the four-state reset check passes | `make own-checks` |
-| Bus table | generated | doc/bus_table.rst, from the routed top and the flat run | `make bus-table` |
+| Coverage | 90% of lines and branches | 100% and 100% in the bank; the top's passes | sign-off runs |
+| Mutants | 26 of 30 and 14 of 20 | bank 29 of 30 and 20 of 20; top 30 of 30 and 19 of 20; two survivors, each argued from the RTL to change no port in two-state simulation, neither proved: the bank's parity-flip decode and the top's bank control, listed in the Specification chapter, section Verification | sign-off runs |
+| Scan and reset | every chain flushes, no X after reset | every chain of both levels flushes (8 chains of 3,993 flops, 12 of 23,026); the four-state reset check passes | `make scan-flush-llc_bank scan-flush-llc_data reset-x` |
+| Bus table | generated | doc/bus_table.rst, from the routed top and this flat run | `make bus-table` |
 
 The records are at the end of runs/llc_bank-closure.rst and
 runs/llc_data-closure.rst, the new layout's in runs/write-buffer.rst, and
@@ -111,29 +107,33 @@ flavours of each bank's own clock buffers; the top's global route after
 timing repair (a full reroute when the incremental one stops on GRT-0116);
 a bad case for flat timing's mesh channel guard, which fails as it must;
 the write buffer's release and depth in the RTL, with the bench runs that
-show them (`one_bank`, and four WRITEs to one bank in `collide`).
+show them (`one_bank`, and four WRITEs to one bank in `collide`); the
+layout of the three-line write buffer at both levels, with the bank's SRAM
+clock root repeated; flat timing with every SRAM's 10% derate, and its bad
+case (`flat_timing_sram_derate`), which fails as it must; the hand-off
+views of that layout (`make handoff` at 5126760).
 
 Open:
-- The bank's SRAM clock root: its net spans the bank's height and width and
-  already read 277 to 312 ps of slew against 320 with five loads; the ECO
-  round's slew split must not add loads there, and the root wants a
-  repeater near the SRAM row. Not yet changed in the flow, since it needs
-  the bank's rounds to run again.
-- The layout of the three-line write buffer: the top's ECO round and final
-  database, the sign-off runs, flat timing with the SRAM derate and the bad
-  case of its new check (`flat_timing_sram_derate`, not yet run, since it
-  needs both routed levels), scan flush and check-targets on it, the bus
-  table and budgets in doc/ (still v1.0's), and the hand-off views. Every
-  stage of its run took about twice the release run's time on this machine.
+- The layout of the three-line write buffer has not run as one
+  uninterrupted `make -k -j 3 signoff` from an empty `build/` (see State);
+  every stage of its run took about twice the release run's time on this
+  machine, and the whole would take about six and a half hours here.
 - Release 1.1: its ECO stage with the do-not-touch marks, a sign-off run
   that passes, its views and the tag v1.1; it runs only on v1.0's
   databases, at 68d5fe1.
-- Flat skew has 0.8 ps of margin in v1.0. Each bank's own port registers
-  spread from 29 ps before to 27 ps after their mean (write buffer slot 0
-  early, delta high half late), and bringing that in has not been tried.
+- Flat skew has 1.2 ps of margin (28.8 ps against 30). Each bank's own port
+  registers spread from 28 ps before to 27 ps after their mean, and
+  bringing that in has not been tried.
 - Known weaknesses: each full reroute of an ECO round moves paths by 10 to
   30 ps, so the rounds do not converge and the last misses are closed by
-  the flavour swap; the eco.tcl delay-buffer loop repeats `move_sinks` of
+  the flavour swap; the ECO round's slew split still hangs its new buffer
+  on the leaf's input net without reading that net's slew, and the clock
+  repeater stage mends what that leaves over 256 ps only after the rounds;
+  the repeater stage counts its delay buffers on placement estimates, which
+  put the bank's SRAM clock 17 ps later than extraction did, so the SRAMs
+  are clocked 31 ps earlier than before the stage and the flavour swap
+  took 40 cells to SLVT to give the writes that setup back; the eco.tcl
+  delay-buffer loop repeats `move_sinks` of
   cts.tcl; `split_supply_straps` cuts only along x, so it assumes
   horizontal M6 straps; the bank's global route database is not the same
   byte for byte from run to run (its DEF and route guides are, and so are
