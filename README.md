@@ -160,8 +160,8 @@ place. `make model` also needs Debian's rumur. The release 1.1 ECO, at
 | `bash .ci/run` | the continuous-integration test: `make -j 3 test` |
 | `make test` | bench, coverage and mutants at both levels, the bank through global placement with its checks, the floorplan check and its bad cases, the early sign-off of both levels, and the four-state reset check, the bank's scan flush, the bench's write buffer depth check, the hand-off packager and the budget generator, each with its bad case |
 | `make model` | the two Murphi models (not in CI) |
-| `make llc_bank-views` | the bank from RTL to GDS and its views (about 35 minutes to detailed route on this machine, then three ECO rounds of about 25 minutes and the flavour swap) |
-| `make llc_data-final llc_data-views` | the top to GDS and its views (about 55 minutes to detailed route, 34 minutes of it in detailed routing, then one ECO round of about 40 minutes and the flavour swap), with the bank's abstract at its clock tree for the stages up to routing and the routed bank's views for the ECO, GDS and views |
+| `make llc_bank-views` | the bank from RTL to GDS and its views (about 35 minutes to detailed route on this machine, then three ECO rounds of about 25 minutes, the clock repeater stage, which routes the bank again in full (57 minutes in the run of runs/write-buffer.rst, where every stage took about twice the release run's time), and the flavour swap) |
+| `make llc_data-final llc_data-views` | the top to GDS and its views (about 55 minutes to detailed route, 34 minutes of it in detailed routing, then one ECO round of about 40 minutes, the clock repeater stage, which keeps the database when no clock net needs a repeater, and the flavour swap), with the bank's abstract at its clock tree for the stages up to routing and the routed bank's views for the ECO, GDS and views |
 | `make check-floorplan-llc_data` | the top's floorplan, repeater bays and bank pins after global placement, outside CI |
 | `make bumps` | the top's supply sources at its bumps (signoff/llc_data.bumps.toml) from its grid |
 | `make -k signoff` | both levels to GDS, the sign-off command at each, and the project's own checks |
