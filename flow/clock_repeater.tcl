@@ -20,7 +20,8 @@ source flow/eco_common.tcl
 # the ECO rounds keep their meaning. Both means are read on placement
 # estimates, since the new nets have no extracted wires yet.
 #
-# Only the new cells are legalised. Every signal net is then routed again
+# Only the new cells are legalised: the others are locked around the
+# placement and placed again after it. Every signal net is then routed again
 # from its global route, as in an ECO round: routing only the two changed
 # nets, the router stopped on a scan-in pin of the write buffer without an
 # access point (DRT-1231) in its second pass, on a net that was not touched.
@@ -59,14 +60,6 @@ proc sram_slacks {} {
 set handle [open $reports/sram_clock_${eco_out}_before.txt w]
 puts $handle [sram_slacks]
 close $handle
-
-set before [dict create]
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        dict set before [$inst getName] 1
-        $inst setPlacementStatus LOCKED
-    }
-}
 
 # the nets over the limit, on the extracted wires
 set candidates {}
@@ -195,6 +188,7 @@ foreach {net worst} $candidates {
             incr index -1
         }
     }
+    # the parasitics as the netlist now stands, for the next net's means
     estimate_parasitics -placement
     set line [format "clock_repeater: %s, %d loads up to %.1f ps, repeater at (%.2f, %.2f), clocked pins' mean arrival %.1f ps before and %.1f ps after on placement estimates, delay buffers: %s" \
         $name [llength $loads] $worst [expr {$x / 1000.0}] [expr {$y / 1000.0}] $target $after [expr {[llength $masters] ? [join $masters] : "none"}]]

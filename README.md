@@ -124,6 +124,13 @@ Open:
 - Flat skew has 1.2 ps of margin (28.8 ps against 30). Each bank's own port
   registers spread from 28 ps before to 27 ps after their mean, and
   bringing that in has not been tried.
+- The clock repeater stage of the signed-off layout (e11aa3d) locked every
+  placed cell twice over, so the second lock found no placed cell to put
+  back, and both levels' final databases carry their logic cells as LOCKED
+  (36,288 FIXED in the bank's final DEF) where PLACED was meant. Cell
+  places, wires and every figure are as routed; only the status is wrong.
+  The stage is mended in the commit after 3781cca and has not run since;
+  the next make reruns both levels from it.
 - Known weaknesses: each full reroute of an ECO round moves paths by 10 to
   30 ps, so the rounds do not converge and the last misses are closed by
   the flavour swap; the ECO round's slew split still hangs its new buffer
@@ -132,7 +139,8 @@ Open:
   the repeater stage counts its delay buffers on placement estimates, which
   put the bank's SRAM clock 17 ps later than extraction did, so the SRAMs
   are clocked 31 ps earlier than before the stage and the flavour swap
-  took 40 cells to SLVT to give the writes that setup back; the eco.tcl
+  took 40 cells to SLVT to give the writes that setup back; the stage's
+  SRAM slack report repeats the pin reading of eco.tcl's pair loop; the eco.tcl
   delay-buffer loop repeats `move_sinks` of
   cts.tcl; `split_supply_straps` cuts only along x, so it assumes
   horizontal M6 straps; the bank's global route database is not the same
