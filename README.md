@@ -129,7 +129,7 @@ Open:
   back, and both levels' final databases carry their logic cells as LOCKED
   (36,288 FIXED in the bank's final DEF) where PLACED was meant. Cell
   places, wires and every figure are as routed; only the status is wrong.
-  The stage is mended in the commit after 3781cca and has not run since;
+  The stage is mended in the commit that follows f4b9d4e and has not run;
   the next make reruns both levels from it.
 - Known weaknesses: each full reroute of an ECO round moves paths by 10 to
   30 ps, so the rounds do not converge and the last misses are closed by
