@@ -97,10 +97,11 @@ module llc_inflight_list (
         end
     end
 
-    // a push in this cycle counts already, because it was issued a cycle ago
-    assign full = count + {2'd0, push} >= ENTRIES;
-    // a line whose gate_done is registered in this cycle is free for this
-    // cycle's decision, that is from D+6 of the WRITE or FILL that held it
+    // A push in this cycle counts already, because it was issued a cycle
+    // ago. An entry or line whose gate_done is registered in this cycle is
+    // free for this cycle's decision, that is from D+6 of the request that
+    // held it.
+    assign full = {1'b0, count} + {3'd0, push} >= ENTRIES + {3'd0, pop};
     assign write_full = {1'b0, write_count} + {2'd0, push_write} >= WRITE_LINES + {2'd0, pop_write};
     assign head_line = entry_line[head];
     assign replay_pending = replay_left != 3'd0;
