@@ -89,6 +89,11 @@ bank state                     The bank is neither held (between a squash and th
                                end of its rebuild) nor replaying; replays ignore
                                this rule for their own bank.
 in-flight list                 The bank's in-flight list has a free entry.
+                               An entry is held by a READ, WRITE, FILL or
+                               EVICT from its first issue in D until it passes
+                               its gate, and is free again for the decision in
+                               the cycle after its ``gate_done`` pulse, D+6
+                               when it passes at its first issue.
 =============================  =================================================
 
 Requests with a reserved code are dropped at the request register without any
@@ -101,7 +106,9 @@ Dispatch keeps one in-flight list per bank, in issue order, of every READ,
 WRITE, FILL and EVICT issued to that bank and not yet past its gate (six
 entries). An entry holds the operation, line and tag. The bank reports each
 request that passes its gate with a ``gate_done`` pulse in D+5, and the
-entry at the head of the list is removed then.
+entry at the head of the list is removed then. The entry is free again for the
+decision in D+6, so a bank that takes a request every cycle has at most five
+entries in use at a decision.
 
 When a request fails at the gate, the bank pulses ``squash`` in D+5 instead.
 That request is at the head of the list, and every entry behind it is younger

@@ -496,7 +496,11 @@ Run                  Drives and checks
 ``test=one_bank``    WRITE and READ alternation with every WRITE to one bank (sets
                      alternating) and then to random banks, READs to the others and
                      data ahead. Fails unless both give 2.00 cycles per line with
-                     every READ at six cycles
+                     every READ at six cycles. Then each bank in turn takes a READ
+                     and a WRITE every cycle (16 pairs and a closing READ), and
+                     fails unless every request is accepted in consecutive cycles
+                     and issues in the cycle after its acceptance, every READ at six
+                     cycles
 ``test=random``      random requests, beats before, with and after their requests,
                      and ``rd_ready`` stalls
 ``test=collide``     requests that meet on one line, group, bank and set, store slot

@@ -149,12 +149,110 @@
             fail($sformatf("%s: expected 2 cycles per line in and out with every READ at 6 cycles", part));
     endfunction
 
+    // One bank takes a READ in even and a WRITE in odd cycles, every line its own, the WRITEs in alternate sets
+    // and their data ahead. No hold of the Interface chapter applies, so every request must issue in the cycle
+    // after its acceptance. A READ issues five cycles before its beat 0. A WRITE shows nothing at the ports, but
+    // dispatch issues in order and one command a cycle, so it issued after its acceptance and before the READ behind it.
+    task automatic read_write_turns(int bank, int write_lines [$], int read_lines [$]);
+        request_item turns [$];
+        request_item item;
+        request_item behind;
+        longint start;
+        longint accepted;
+        longint issue;
+        longint issue_behind;
+        string part;
+        string name;
+        string problems [4][$];
+        int missed;
+        int shown;
+        int pinned;
+        for (int i = 0; i < read_lines.size(); i++) begin
+            item = send(OP_READ, bank, read_lines[i]);
+            if (i == 0)
+                item.not_before = cycle + 16;
+            turns.push_back(item);
+            if (i < write_lines.size())
+                turns.push_back(send(OP_WRITE, bank, write_lines[i]));
+        end
+        wait_core_idle();
+
+        // cycles count from the first READ's acceptance
+        start = turns[0].accept_cycle;
+        part = $sformatf("read_write_turns, bank %0d from cycle %0d", bank, start);
+        missed = 0;
+        pinned = 0;
+        foreach (turns[i]) begin
+            item = turns[i];
+            accepted = item.accept_cycle - start;
+            name = $sformatf("%s line 0x%03h tag 0x%02h accepted in cycle %0d", op_name(item.op), item.line, item.tag, accepted);
+            if (accepted != i) begin
+                problems[0].push_back($sformatf("%s: %s, expected cycle %0d (req_ready low from cycle %0d)",
+                                                part, name, i, turns[i - 1].accept_cycle - start + 1));
+                missed++;
+            end
+
+            if (item.op == OP_READ) begin
+                issue = item.answer_cycle - 5 - start;
+                if (item.answered)
+                    checked_latencies++;
+                if (!item.answered) begin
+                    problems[1].push_back($sformatf("%s: %s got no answer", part, name));
+                    missed++;
+                end else if (issue != accepted + 1) begin
+                    problems[1].push_back($sformatf("%s: %s, beat 0 in cycle %0d, so issued in cycle %0d, expected issue in cycle %0d and beat 0 in cycle %0d",
+                                                    part, name, issue + 5, issue, accepted + 1, accepted + 6));
+                    missed++;
+                end
+            end else begin
+                behind = turns[i + 1];
+                issue_behind = behind.answer_cycle - 5 - start;
+                if (item.beat1_cycle >= item.accept_cycle) begin
+                    problems[3].push_back($sformatf("%s: %s, its beat 1 came in cycle %0d, not before the request",
+                                                    part, name, item.beat1_cycle - start));
+                    missed++;
+                end
+                if (!behind.answered) begin
+                    problems[2].push_back($sformatf("%s: %s, the READ behind it got no answer, so its issue is not shown", part, name));
+                    missed++;
+                end else if (issue_behind != accepted + 2) begin
+                    problems[2].push_back($sformatf("%s: %s, expected issue in cycle %0d, the READ behind it issued in cycle %0d, so the WRITE issued in cycles %0d to %0d",
+                                                    part, name, accepted + 1, issue_behind, accepted + 1, issue_behind - 1));
+                    missed++;
+                end else begin
+                    pinned++;
+                end
+            end
+        end
+
+        // the first failure of each kind only, which keeps the bench under its error limit
+        shown = 0;
+        foreach (problems[kind]) begin
+            if (problems[kind].size()) begin
+                fail(problems[kind][0]);
+                shown++;
+            end
+        end
+        if (missed > shown)
+            fail($sformatf("%s: %0d checks failed in all, the first of each kind above", part, missed));
+        $display("%s: %0d READs and %0d WRITEs in consecutive cycles, %0d checks failed, %0d WRITEs shown issued in the cycle after their acceptance",
+                 part, read_lines.size(), write_lines.size(), missed, pinned);
+
+        // the written lines come back from the model
+        foreach (write_lines[i])
+            void'(send(OP_READ, bank, write_lines[i]));
+        wait_core_idle();
+    endtask
+
     // WRITE and READ pairs under the conditions of the Interface chapter, section Throughput, with every WRITE
-    // to bank 0 in alternate sets and the READs to banks 1 to 3 in turn, then with each WRITE to a random bank
+    // to bank 0 in alternate sets and the READs to banks 1 to 3 in turn, then with each WRITE to a random bank,
+    // and last a READ and a WRITE to one bank in turn every cycle
     task automatic test_one_bank();
         int banks [$];
         int pool [2][$];
         int lines [$];
+        int write_lines [$];
+        int read_lines [$];
         request_item writes [$];
         request_item reads [$];
         request_item item;
@@ -208,6 +306,14 @@
             wait_core_idle();
             report_pairs(parts[part], writes, reads, done_from);
         end
+
+        // lines of their own for the WRITEs, in the slots of the pool lines, and seventeen READs of the pool
+        for (int i = 0; i < 16; i++)
+            write_lines.push_back(pool[i % 2][i] ^ 8);
+        for (int i = 0; i < 17; i++)
+            read_lines.push_back(lines[i * 7 % 32]);
+        foreach (banks[b])
+            read_write_turns(banks[b], write_lines, read_lines);
 
         foreach (banks[b])
             foreach (lines[l])
