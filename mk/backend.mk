@@ -75,16 +75,18 @@ llc_data_LATE_ENV := BANK_VIEWS=build/llc_bank/views
 # wires, which its estimate does not see: on the rebuilt bank the second
 # round's estimate of +15.6 ps setup and +10.1 ps hold came out at -6.2 and
 # -13.4 ps routed. The SLVT swap after the last round reroutes nothing, nor
-# does the top's clock alignment of the banks ahead of it. The top's banks
+# does the top's clock alignment of the banks ahead of it, nor the top's
+# clock flavour swap for hold after it. The top's banks
 # get their delay buffers counted again on the routed wires before its ECO
 # round, which routes the changed clock nets with the rest.
 eco_LOADER := flow/eco_common.tcl
 eco_vt_LOADER := flow/eco_common.tcl
 clock_repeater_LOADER := flow/eco_common.tcl
+clock_hold_LOADER := flow/eco_common.tcl
 block_delays_DEPS := flow/block_clock.tcl
 clock_align_DEPS := flow/block_clock.tcl
 $(eval $(call backend_block,llc_bank,build/llc_bank/8_stitch.odb,,,11_droute:11_eco 11_eco:11_eco2 11_eco2:11_eco3 11_eco3:11_repeat:clock_repeater 11_repeat:11_eco4:eco_vt))
-$(eval $(call backend_block,llc_data,build/llc_data/8_stitch.odb,$(LLC_BANK_ABSTRACT),$(LLC_BANK_TIMING),11_droute:11_blocks:block_delays 11_blocks:11_eco 11_eco:11_repeat:clock_repeater 11_repeat:11_align:clock_align 11_align:11_eco2:eco_vt))
+$(eval $(call backend_block,llc_data,build/llc_data/8_stitch.odb,$(LLC_BANK_ABSTRACT),$(LLC_BANK_TIMING),11_droute:11_blocks:block_delays 11_blocks:11_eco 11_eco:11_repeat:clock_repeater 11_repeat:11_align:clock_align 11_align:11_eco2:eco_vt 11_eco2:11_hold:clock_hold))
 
 # supply sources of the top at its bumps, for the sign-off command
 .PHONY: bumps
