@@ -39,6 +39,8 @@ Stage  Script                    Output              Work
                                                      buffers on the extracted wires, no reroute
 11     ``eco_vt.tcl``            ``11_eco4.odb``     flavour swaps on the routed database (the top's is
                                  (top ``11_eco2``)   ``11_eco2.odb``), no reroute, extraction
+11     ``clock_hold.tcl``        ``11_hold.odb``     the top only, faster clock buffers above registers
+                                                     whose hold the flavour swap could not mend, no reroute
 12     ``finish.tcl``            ``12_final.odb``    fill, netlist, DEF, extraction, SPEF, SDC, picture, GDS
 -      ``views.tcl``             ``views/``          abstract LEF, one Liberty model per corner, the port
                                                      registers' clock latency
@@ -250,7 +252,7 @@ router stopped on a write-buffer scan-in pin without an access point
 ``reports/clock_repeaters_11_repeat.txt``, and the SRAMs' clock arrival and
 slack before and after in ``reports/sram_clock_11_repeat*.txt``.
 
-The last stage of each level, ``eco_vt.tcl``, mends what the rounds leave
+The flavour swap, ``eco_vt.tcl``, mends what the rounds leave
 without touching a wire. A cell and its twins in the other flavours share
 footprint and pins, so only the masters change and the nets are extracted
 again. Cells that drive a path within 10 ps of setup at SS go to SLVT, pass
@@ -260,7 +262,18 @@ included, wherever setup through the cell keeps 30 ps. The driver of a pin
 over the slew limit goes to SLVT. Flops, clock gates and latches never go
 faster. The mesh lane's fixed stages are swapped like any other cell, since
 a swap keeps their place and their wires. Every swap is listed
-in ``reports/vt_swaps_STAGE.txt``. ``mk/backend.mk`` lists the rounds of
+in ``reports/vt_swaps_STAGE.txt``.
+
+A hold miss can remain where every cell of the data path is already RVT,
+as on an input port's buffers up to its register. At the top,
+``clock_hold.tcl`` then mends it on the capture side. For each register
+within 2 ps of hold at FF, the clock buffers above it take the next faster
+flavour, the leaf first and then its parent, up to three levels and never
+past a clock gate. A swap is kept only if the register's hold improves,
+the worst hold at FF does not fall and setup at SS keeps 10 ps, because the
+same buffers launch the paths that leave their registers. The wires stay as
+routed and the parasitics carry over. The swaps stand in
+``reports/clock_hold_11_hold.txt``. ``mk/backend.mk`` lists the rounds of
 each level, and the GDS stage reads the output of the last one
 (``ECO_LAST``).
 
