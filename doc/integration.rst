@@ -6,9 +6,9 @@ partitions and the store SRAMs merged in, to be placed once per slice. It is
 built in ASAP7 for a core clock of 1.125 GHz. The views below are built by
 ``make handoff`` after ``make signoff``, with a manifest naming the commit.
 Those of the signed-off release 1.0 came from its release run (run record
-Release 1.0 run), and those of the three-line write buffer's layout, also
-signed off, from ``make handoff`` at 5126760 (run record Layout of the three-line
-write buffer). Release
+Release 1.0 run), and those of the present layout, with the in-flight list
+freed for the decision in D+6, from ``make handoff`` at 006c9c2 (run
+record In-flight list freed for the decision in D+6). Release
 1.1, the error log ECO of the release 1.0 layout, writes the same views
 from its own database under ``build/handoff/llc_data_eco`` at commit
 68d5fe1.
@@ -110,9 +110,9 @@ Clock           Period    Shift mode        Entry and loads
 ``ring_clk`` is asynchronous to ``clk``. Both clocks must run while their
 resets are asserted, because the resets act synchronously inside the block.
 The Liberty view gives the insertion delay from each clock pin. At SS the
-block's port registers are clocked 569.1 ps after ``clk`` on average (late
+block's port registers are clocked 569.9 ps after ``clk`` on average (late
 arrival over 2,959 registers, written with the views of the layout of
-e11aa3d as ``llc_data_clock.txt``), and the bank's own port registers 285.8
+8420b1e as ``llc_data_clock.txt``), and the bank's own port registers 285.8
 ps after its clock pin. The top's
 tree taps each bank's clock pin so that the bank's port registers are clocked
 at the mean arrival of the top registers that exchange data with that bank.

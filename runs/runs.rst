@@ -80,6 +80,13 @@ write-buffer, run 2        bank repeat   facf99a  -59.9     -68.6     +8.9      
 write-buffer, run 2        bank final    facf99a  +12.7     0         +8.9       0         0      4,363.6     bank SIGNOFF PASS
 write-buffer, run 2        top ECO       facf99a  -38.4     -422.0    +2.0       0         0                  137 cells to SLVT after it
 write-buffer, run 2        top final     facf99a  +11.3     0         +5.3       0         0                  top SIGNOFF PASS
+inflight-list              bank repeat   1afd534  -59.9     -68.6     +8.9       0         0                  as write-buffer run 2
+inflight-list              bank final    1afd534  +12.7     0         +8.9       0         0      4,363.6     bank SIGNOFF PASS
+inflight-list              top groute    1afd534  -43.3     -575.1    +10.0      0                            24,728 cells synthesized
+inflight-list              top droute    1afd534  -46.5     -473.6    -5.0       0         0                  1 h 9 min, 27.4 GB
+inflight-list              top ECO       1afd534  -40.4     -184.6    -2.9       0         0                  306 hold buffers
+inflight-list              top swap      1afd534  +10.0     0         -0.3       0         0                  hold miss at wr_data[249]
+inflight-list              top final     1afd534  +10.0     0         +2.4       0         0      5,286.7     flow 8420b1e, top SIGNOFF PASS
 =========================  ============  =======  ========  ========  =========  ========  =====  ==========  =================================
 
 (a) 81538ef or 033de8d, see the record.
