@@ -52,8 +52,8 @@ make redoes only the stages whose inputs changed by content:
 
 The sign-off runs, flat timing and own checks ran with the flow and
 sign-off files of 8420b1e, and the table below gives their figures unless a
-row says otherwise. `.ci/run` on a clean clone of 4d9252b passed in 25 min
-19 s, beside the top's sign-off run. Figures that rest on the SRAMs' typical-only
+row says otherwise. `.ci/run` on a clean clone of 16f65de passed in 20 min
+34 s. Figures that rest on the SRAMs' typical-only
 views (slack, power, drop, flat timing) are estimates.
 
 **Release `v1.0` (tag v1.0) is signed off at both levels**, with the
